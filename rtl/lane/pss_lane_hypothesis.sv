@@ -1,0 +1,207 @@
+module pss_lane_hypothesis
+  import pss_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // row header
+  input  logic                    hdr_valid,
+  input  logic [COEF_BITS-1:0]    coef_d0,
+  input  logic [COEF_BITS-1:0]    coef_dr,
+  input  logic [COEF_BITS-1:0]    coef_dc,
+  input  logic                    header_stage1,
+  input  logic                    header_stage2,
+  input  logic                    header_stage3,
+  input  logic [ROW_BITS-1:0]     header_row,
+  input  logic [BASE_BITS-1:0]    header_base,
+
+  // captured pixel
+  input  logic                    valid1,
+  input  logic                    sol1,
+  input  logic [WIN_BITS-1:0]     window1,
+  input  logic [COUNT_BITS-1:0]   count1,
+  input  logic                    valid2,
+  input  logic                    valid3,
+  input  logic [PIX_BITS-1:0]     left3,
+  input  logic                    valid4,
+  input  logic                    segment_first4,
+
+  // cell sum
+  input  logic                    use_stored,
+  input  logic [SUM_BITS-1:0]     stored,
+  output logic [SUM_BITS-1:0]     total,
+  output logic                    segment_clamp
+);
+
+  localparam int PRODUCT_LOW_BITS = COEF_BITS + 7;
+  localparam int PRODUCT_HIGH_BITS = COEF_BITS + 6;
+  localparam int INDEX_WORD_BITS = 1 + INDEX_BITS + FRACTION_BITS;
+  localparam int SEGMENT_BITS = 13;
+
+  function automatic logic [INDEX_WORD_BITS-1:0] clamp_offset(input logic [OFFSET_BITS-1:0] offset);
+    logic below;
+    logic above;
+    below = offset[OFFSET_BITS-1];
+    above = !below && ((|offset[OFFSET_BITS-2:OFFSET_POINT+INDEX_BITS]) || ((&offset[OFFSET_POINT+INDEX_BITS-1:OFFSET_POINT]) && (|offset[OFFSET_POINT-1:0])));
+    if (below) begin
+      clamp_offset = {1'b1, {INDEX_BITS{1'b0}}, {FRACTION_BITS{1'b0}}};
+    end else if (above) begin
+      clamp_offset = {1'b1, {INDEX_BITS{1'b1}}, {FRACTION_BITS{1'b0}}};
+    end else begin
+      clamp_offset = {1'b0, offset[OFFSET_POINT+INDEX_BITS-1:OFFSET_POINT], offset[OFFSET_POINT-1:OFFSET_POINT-FRACTION_BITS]};
+    end
+  endfunction
+
+  // coefficient snapshot
+  logic [COEF_BITS-1:0] d0_held;
+  logic [COEF_BITS-1:0] dr_held;
+  logic [COEF_BITS-1:0] dc_next;
+
+  always_ff @(posedge clk) begin
+    if (hdr_valid) begin
+      d0_held <= coef_d0;
+      dr_held <= coef_dr;
+      dc_next <= coef_dc;
+    end
+  end
+
+  // row start value, stage 1
+  logic signed [PRODUCT_LOW_BITS-1:0]  product_low;
+  logic signed [PRODUCT_HIGH_BITS-1:0] product_high;
+  logic signed [OFFSET_BITS-1:0]       base_term;
+
+  always_ff @(posedge clk) begin
+    if (header_stage1) begin
+      product_low <= $signed(dr_held) * $signed({1'b0, header_row[5:0]});
+      product_high <= $signed(dr_held) * $signed({1'b0, header_row[ROW_BITS-1:6]});
+      base_term <= $signed({{(OFFSET_BITS-COEF_BITS-12){d0_held[COEF_BITS-1]}}, d0_held, 12'b0}) - $signed({{(OFFSET_BITS-BASE_BITS-OFFSET_POINT){1'b0}}, header_base, {OFFSET_POINT{1'b0}}});
+    end
+  end
+
+  // row start value, stage 2
+  logic signed [OFFSET_BITS-1:0] start_next;
+
+  always_ff @(posedge clk) begin
+    if (header_stage2) begin
+      start_next <= base_term + (OFFSET_BITS'(product_high) <<< 10) + (OFFSET_BITS'(product_low) <<< 4);
+    end
+  end
+
+  // index of the row's first pixel
+  logic [INDEX_WORD_BITS-1:0] index_start;
+
+  always_ff @(posedge clk) begin
+    if (header_stage3) begin
+      index_start <= clamp_offset(start_next);
+    end
+  end
+
+  // offset of the next pixel
+  logic [OFFSET_BITS-1:0]     offset_next;
+  logic [INDEX_WORD_BITS-1:0] index_next;
+  logic [COEF_BITS-1:0]       dc_row;
+  logic [OFFSET_BITS-1:0]     offset_now;
+  logic [COEF_BITS-1:0]       dc_now;
+  logic [OFFSET_BITS-1:0]     offset_step;
+
+  assign offset_now = sol1 ? start_next : offset_next;
+  assign dc_now = sol1 ? dc_next : dc_row;
+  assign offset_step = offset_now + {{(OFFSET_BITS-COEF_BITS){dc_now[COEF_BITS-1]}}, dc_now};
+
+  always_ff @(posedge clk) begin
+    if (valid1) begin
+      offset_next <= offset_step;
+      index_next <= clamp_offset(offset_step);
+      dc_row <= dc_now;
+    end
+  end
+
+  // window select
+  logic [INDEX_WORD_BITS-1:0] index_now;
+  logic [INDEX_BITS-1:0]      index;
+  logic [FRACTION_BITS-1:0]   fraction;
+  logic [PIX_BITS-1:0]        taps [WIN_TAPS];
+  logic [PIX_BITS-1:0]        taps_next [WIN_TAPS];
+  logic                       left_of_row;
+
+  assign index_now = sol1 ? index_start : index_next;
+  assign index = index_now[FRACTION_BITS+INDEX_BITS-1:FRACTION_BITS];
+  assign fraction = index_now[FRACTION_BITS-1:0];
+
+  always_comb begin
+    for (int k = 0; k < WIN_TAPS; k++) begin
+      taps[k] = window1[PIX_BITS*k+:PIX_BITS];
+      taps_next[k] = window1[PIX_BITS*((k < WIN_TAPS - 1) ? k + 1 : k)+:PIX_BITS];
+    end
+  end
+
+  assign left_of_row = ({1'b0, index} >= count1) || ((fraction != 0) && ({1'b0, index} + 1'b1 >= count1));
+
+  logic [PIX_BITS-1:0]      pixel0;
+  logic [PIX_BITS-1:0]      pixel1;
+  logic [FRACTION_BITS-1:0] fraction2;
+  logic                     clamp2;
+
+  always_ff @(posedge clk) begin
+    if (valid1) begin
+      pixel0 <= taps[index];
+      pixel1 <= taps_next[index];
+      fraction2 <= fraction;
+      clamp2 <= index_now[INDEX_WORD_BITS-1] | left_of_row;
+    end
+  end
+
+  // interpolate
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PIX_BITS+3:0] weighted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0]          weight0;
+  logic [PIX_BITS-1:0] interpolated;
+  logic                clamp3;
+
+  assign weight0 = 5'd16 - 5'(fraction2);
+  assign weighted = (PIX_BITS+4)'(pixel0) * (PIX_BITS+4)'(weight0) + (PIX_BITS+4)'(pixel1) * (PIX_BITS+4)'(fraction2) + (PIX_BITS+4)'(8);
+
+  always_ff @(posedge clk) begin
+    if (valid2) begin
+      interpolated <= weighted[PIX_BITS+3:4];
+      clamp3 <= clamp2;
+    end
+  end
+
+  // absolute difference
+  logic [PIX_BITS:0]   difference;
+  logic [PIX_BITS-1:0] absolute;
+  logic                clamp4;
+
+  assign difference = {1'b0, left3} - {1'b0, interpolated};
+
+  always_ff @(posedge clk) begin
+    if (valid3) begin
+      absolute <= difference[PIX_BITS] ? PIX_BITS'(-difference) : difference[PIX_BITS-1:0];
+      clamp4 <= clamp3;
+    end
+  end
+
+  // segment partial sum
+  logic [SEGMENT_BITS-1:0] partial;
+  logic [SEGMENT_BITS-1:0] segment_sum;
+  logic                    clamp_held;
+
+  assign segment_sum = (segment_first4 ? SEGMENT_BITS'(0) : partial) + SEGMENT_BITS'(absolute);
+  assign segment_clamp = (!segment_first4 && clamp_held) || clamp4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= '0;
+      clamp_held <= 1'b0;
+    end else if (valid4) begin
+      partial <= segment_sum;
+      clamp_held <= segment_clamp;
+    end
+  end
+
+  // cell sum with the stored rows
+  assign total = (use_stored ? stored : SUM_BITS'(0)) + SUM_BITS'(segment_sum);
+
+endmodule
