@@ -28,7 +28,7 @@ Port            Width  Dir  Clock         Reset value  Function
 ``pix_right``   10     in   ``clk``                    right pixel R[c], unsigned
 ``res_valid``   1      out  ``clk``       0            a result word is offered
 ``res_ready``   1      in   ``clk``                    the receiver takes the word
-``res_data``    64     out  ``clk``       0            result word
+``res_data``    64     out  ``clk``       none         result word
 ``ring_clk``    1      in                              ring clock, 20 MHz (50 ns)
 ``ring_rst_n``  1      in   ``ring_clk``               ring reset, active low, asynchronous assert
 ``ring_en``     1      in   ``ring_clk``               shift the chain on this edge
@@ -42,9 +42,9 @@ Port            Width  Dir  Clock         Reset value  Function
 ==============  =====  ===  ============  ===========  ===========================================
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. ``res_valid``,
-``res_data`` and ``ring_out`` are driven straight from registers, and no input
-reaches an output in the same cycle. In scan test both clocks are the test clock
-(see the specification, Test).
+``res_data`` and ``ring_out`` depend only on registers, so no input reaches an
+output in the same cycle. In the scan modes both clocks run at the test rate (see
+the integration notes, Clocks).
 
 Pixel input
 -----------
@@ -53,7 +53,9 @@ Frames and rows
 ~~~~~~~~~~~~~~~
 
 A pixel is offered in every ``clk`` cycle with ``pix_valid`` high, and
-``pix_sof`` and ``pix_sol`` are read only in those cycles. A pixel with
+``pix_sof`` and ``pix_sol`` are read only in those cycles. A pixel that is not
+dropped is accepted at the ``clk`` edge that samples it, and the timing below
+counts from that edge. A pixel with
 ``pix_sof`` high starts a frame as its row 0, column 0, whatever ``pix_sol``
 says. Every later pixel with ``pix_sol`` high starts the next row at column 0.
 Every other accepted pixel is the next column of the current row, whatever the
@@ -74,12 +76,11 @@ of the following holds, in which case it is dropped with no other effect:
   after ``rst_n`` rises;
 * no frame is open (after a core reset, after a BIST start, or before the first
   ``pix_sof``) and the pixel has ``pix_sof`` low;
-* BIST owns the SRAMs;
+* BIST runs, from the copy that starts it to its end;
 * its column is W or more, until the next ``pix_sol`` or ``pix_sof``;
 * its row is 2,048 or more, until the next ``pix_sof``.
 
-A ``pix_sof`` pixel that arrives while BIST owns the SRAMs is dropped and opens no
-frame.
+A ``pix_sof`` pixel that arrives while BIST runs is dropped and opens no frame.
 
 A row is short when the next row or frame starts before W pixels of it were
 accepted. Rows may be separated by any number of idle cycles, but two row starts
@@ -97,13 +98,10 @@ so a frame that ends inside a cell row, a short row 8m+7 and the columns beyond
 8 floor(W/8) produce none. With ``LANE_EN`` zero for the frame no word is produced
 at all.
 
-Row and column starts take configuration as follows (see the specification,
-Configuration that applies):
-
-* ``D0``, ``DR``, ``DC``, ``B0`` and ``BR`` are taken from the active
-  configuration within three ``clk`` cycles after the row's first pixel is
-  accepted, and hold for the row;
-* ``LANE_EN`` and ``ROW_WIDTH`` are taken at the accepted ``pix_sof``.
+Each row takes ``D0``, ``DR``, ``DC``, ``B0`` and ``BR`` from the active
+configuration when its first pixel is accepted, and holds them for the row (see the
+specification, Configuration that applies). A copy close to that edge may apply to
+the row or not (see Requests that meet).
 
 Result port
 -----------
@@ -179,15 +177,18 @@ rising edge (see the integration notes, Port budgets).
 
 The status bits that come from the core (all but ``UPD_PENDING``) cross to
 ``ring_clk`` through two-flop synchronizers, so a capture shows the core status of
-up to 3 ``ring_clk`` edges earlier.
+2 to 3 ``ring_clk`` edges earlier. ``ring_rst_n`` clears the status field and
+these synchronizers, so the status reads 0 until the capture on the fifth edge
+after ``ring_rst_n`` rises, which is the first to show the core status again.
 
 Bit map
 ~~~~~~~
 
 Chain bits 13 to 1,585 have no reset and hold whatever was shifted in. Bits 0 to
 12 are status, which ``ring_rst_n`` clears. The active configuration is a copy of
-bits 14 to 1,585 in the core. ``rst_n`` clears it, so after a core reset every
-lane is disabled and W is 0 until the next update. Hypothesis h (0 to 31) has its
+bits 15 to 1,585 in the core, and bits 13 and 14 act once on the copy that carries
+them. ``rst_n`` clears the active configuration, so after a core reset every lane
+is disabled and W is 0 until the next update. Hypothesis h (0 to 31) has its
 fields at base b = 50 + 48h.
 
 ==============  =================  ====  ===============================  =========================
@@ -216,9 +217,9 @@ b+47:b+32       ``DC[h]``          cfg   2^-18 pixel per column, signed   next r
 ==============  =================  ====  ===============================  =========================
 
 Type st is status (reads the core, written value ignored), cmd a command that acts
-on every copy in which it is 1, and cfg configuration. Status reads 0 after
-``ring_rst_n`` until the next capture. ``BIST_START`` and ``OVF_CLR`` stay in the
-chain after a copy, so the host clears them before the next update.
+on every copy in which it is 1, and cfg configuration. ``BIST_START`` and
+``OVF_CLR`` stay in the chain after a copy, so the host clears them before the next
+update.
 
 Update handshake
 ~~~~~~~~~~~~~~~~
@@ -228,16 +229,21 @@ samples ``ring_upd`` high after an edge that sampled it low. The request crosses
 to ``clk`` and its acknowledge crosses back, each through a two-flop synchronizer
 (four-phase handshake). The core copies chain bits 13 to 1,585 in one ``clk``
 cycle, 2 to 6 ``clk`` cycles after the request edge. With the core out of reset,
-the handshake is complete within 3 ``ring_clk`` cycles of the request edge.
-``UPD_PENDING`` is captured as 1 from the request edge until the handshake
-completes. A request made while a handshake is in progress is held and served
-after it, and further requests in that time merge with the held one.
+the acknowledge reaches the ring side on the second edge after the request edge,
+the request is withdrawn on the third, and the handshake is complete after the
+fifth. ``UPD_PENDING`` is captured as 1 on the first to the fifth edge after the
+request edge and as 0 from the sixth. A request made while a handshake is in
+progress is held and served on the edge after that handshake completes, which
+then counts as its request edge. Further requests in that time merge with the
+held one.
 
 The copy must see a stationary chain, so the host keeps to these rules:
 
 * ``ring_en`` is low at the request edge and on every edge up to 3 edges after the
   later of the request edge and the rise of ``rst_n``;
-* ``ring_upd`` is low at one edge before each request edge;
+* ``ring_upd`` is low at the edge before each request edge, and low while
+  ``ring_rst_n`` is low, since the first edge sampled after a ring reset counts as
+  following a low one;
 * ``BIST_START`` and ``OVF_CLR`` are 1 in the chain only for the update that is
   meant to use them.
 
@@ -249,9 +255,12 @@ BIST
 
 BIST starts on a copy with ``BIST_START`` set. It runs a March C- test on all nine
 SRAMs at once through their BIST ports and takes about 2,600 ``clk`` cycles (see
-the specification, BIST). From its start it owns every SRAM, clocks every lane
-whatever ``LANE_EN`` says, and drops every pixel. When it ends no frame is open,
-and pixels are accepted again from the first ``pix_sof``.
+the specification, BIST). From its start it clocks every lane whatever ``LANE_EN``
+says and drops every pixel sampled after the copy, and the open frame ends. It
+takes the SRAMs 40 cycles later, once the pipelines have drained, so every cell
+whose last pixel was accepted before the copy is completed and its word is sent.
+When BIST ends no frame is open, and pixels are accepted again from the first
+``pix_sof``.
 
 =========  ==========================  ============================================
 Bit        Status                      Set, cleared
@@ -264,9 +273,11 @@ Bit        Status                      Set, cleared
 3 + 2k+j   ``BIST_FAIL[1+2k+j]``       SRAM j of lane k
 =========  ==========================  ============================================
 
-A ``BIST_FAIL`` bit is set when a read of its SRAM returns anything but the
-expected background. ``BIST_FAIL`` is cleared at a start and by ``rst_n``, and it
-is final when ``BIST_DONE`` is read as 1.
+A ``BIST_FAIL`` bit is 1 when a read of its SRAM returned anything but the
+expected background. ``BIST_FAIL`` is cleared at a start and by ``rst_n``, reads 0
+while BIST runs, and is loaded at the end one ``clk`` cycle before ``BIST_DONE``
+rises, so a status read that shows ``BIST_DONE`` at 1 shows the final
+``BIST_FAIL``.
 
 Resets
 ------
@@ -300,9 +311,10 @@ the third edge or later, and the first word after the reset has SOF set. A BIST
 in progress is abandoned, with ``BIST_BUSY`` and ``BIST_DONE`` low, and must be
 started again.
 
-An update whose handshake has not completed when ``rst_n`` falls is copied after
-the reset ends. An update that completed before it is lost with the rest of the
-active configuration, so the host issues an update after every core reset.
+An update requested while ``rst_n`` is low, or on the last ``ring_clk`` edge
+before it falls, is copied after the reset ends. An update copied earlier is lost
+with the rest of the active configuration, so the host requests an update after
+every core reset. The chain still holds the image, which needs no reload.
 
 Ring reset
 ~~~~~~~~~~
@@ -375,16 +387,18 @@ Requests that meet
      - a drop and a copy with ``OVF_CLR`` in the same cycle
      - The drop wins and ``OVERFLOW`` stays set.
    * - Active configuration
-     - a copy and a row or frame start that takes configuration in the same
-       cycle
-     - The start takes the configuration before the copy, and the cells that
-       follow carry UPD.
+     - a copy and the start of a row or frame
+     - A copy that lands from 2 cycles before to 3 cycles after the edge that
+       accepts a row's first pixel may or may not apply to that row, so the order
+       is free. The row's cells carry UPD whenever the copy lands after the edge
+       that accepted the frame's ``pix_sof``.
    * - Ring chain
      - an update and shifting
      - Forbidden by the host rules. The copy takes an unspecified mix of bits.
    * - Ring chain
      - an update and ``rst_n``
-     - Copied after the core reset ends, see Core reset.
+     - Copied after the core reset ends, or lost if copied before it, see Core
+       reset.
    * - Ring chain
      - an update and ``ring_rst_n``
      - Copied in full or not at all, see Ring reset.
