@@ -14,8 +14,9 @@ Hand-off views
 
 The views of both levels are built by ``make handoff`` from the routed databases.
 The chip team integrates ``bogda_pss`` only, since its views already contain the
-four lanes. The views of ``pss_lane`` are handed over for inspection and for flat
-timing across the hierarchy.
+four lanes. The views of ``pss_lane`` are handed over beside them for flat timing
+across the hierarchy, together with the power and static IR reports of both
+levels.
 
 =====================  ====================================================
 View                   Content
@@ -24,7 +25,7 @@ GDS                    layout of the block, lanes and SRAMs included
 LEF                    abstract with pins, supply straps and obstructions
 Liberty                timing model at the slow (1.08 V, 125 C), typical
                        (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
-netlist                Verilog netlist after routing, scan chains stitched
+netlist                Verilog netlist of the routed block with its scan chains
 SPEF                   parasitics extracted from the routed database
 SDC                    one set per mode: ``func``, ``capture``, ``shift``
 =====================  ====================================================
@@ -61,7 +62,7 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 1.2 V nominal. Each
 lane has Metal1 rails, Metal5 straps that also connect the SRAMs' Metal4 supply
-pins, and vertical TopMetal1 straps that are its supply pins. The top has the same
+pins, and TopMetal1 straps that are its supply pins. The top has the same
 grid in its band and TopMetal2 straps over the whole block, joined to the lanes'
 TopMetal1 straps.
 
@@ -149,16 +150,19 @@ Software brings the block up in this order:
 2. From the third ``ring_clk`` edge after the release, shift in the 1,586-bit
    image with the coefficients, ``B0``, ``BR``, ``ROW_WIDTH``, ``LANE_EN``,
    ``OVF_CLR`` at 0 and ``BIST_START`` at 1.
-3. Request an update with ``ring_upd`` and keep ``ring_en`` low for the update
-   window. The copy makes the configuration active and starts BIST.
-4. Wait at least 500 ``ring_clk`` cycles (25 us), for BIST and the status
-   synchronizers, then read the ring back while shifting in the same image with ``BIST_START``
-   at 0. The status read must show ``BIST_DONE`` at 1, ``BIST_BUSY`` at 0 and
-   ``BIST_FAIL`` at 0. If ``BIST_DONE`` is still 0 the read is repeated.
-5. Start the first frame with ``pix_sof``. Pixels sent earlier are dropped.
+3. Request an update with ``ring_upd``, keeping ``ring_en`` low as the host rules
+   of the interface document require. The copy makes the configuration active
+   and starts BIST.
+4. Wait at least 500 ``ring_clk`` cycles (25 us) for BIST and the status
+   synchronizers, then read the ring back while shifting in the same image with
+   ``BIST_START`` at 0. The status read must show ``BIST_DONE`` at 1,
+   ``BIST_BUSY`` at 0 and ``BIST_FAIL`` at 0. If ``BIST_DONE`` is still 0 the read
+   is repeated.
+5. Start the first frame with ``pix_sof``. Pixels sent earlier produce no words.
 
-Later configuration changes are loaded and copied between frames, with
-``BIST_START`` at 0, so that no word carries UPD. An overflow is cleared by an
+Later configuration changes may be shifted in at any time. To keep UPD off every
+word, each is copied between frames, with its request edge at least 10 ``clk``
+cycles before the next frame's ``pix_sof`` and ``BIST_START`` at 0. An overflow is cleared by an
 update with ``OVF_CLR`` at 1, after which the host loads 0 into that bit again.
 After a core reset alone the active configuration is 0 and every lane is disabled,
 so the host requests an update of the image that the chain still holds. After a

@@ -59,8 +59,8 @@ counts from that edge. A pixel with
 ``pix_sof`` high starts a frame as its row 0, column 0, whatever ``pix_sol``
 says. Every later pixel with ``pix_sol`` high starts the next row at column 0.
 Every other accepted pixel is the next column of the current row, whatever the
-gaps in ``pix_valid``. There is no end-of-frame marker: a frame stays open until
-the next ``pix_sof``, a core reset or a BIST start.
+gaps in ``pix_valid``. There is no end-of-frame marker, so a frame stays open
+until the next ``pix_sof``, a core reset or a BIST start.
 
 The row width W is ``ROW_WIDTH`` saturated to 1,280, and W and ``LANE_EN`` are taken
 from the active configuration when the ``pix_sof`` pixel is accepted. They hold for
