@@ -291,7 +291,7 @@ Bits                Field              Meaning
 50+48h+47:50+48h+32 ``DC[h]``
 ==================  =================  =================================================
 
-The active configuration holds bits 14 to 1,585 of the last copy. ``rst_n`` sets
+The active configuration holds bits 15 to 1,585 of the last copy. ``rst_n`` sets
 it to zero, so every lane is disabled and the block sends nothing until an update.
 
 Update handshake
@@ -301,17 +301,21 @@ A rising level of ``ring_upd`` (0 at one ``ring_clk`` edge and 1 at the next)
 requests an update. The request runs as a four-phase request and acknowledge
 handshake through two-flop synchronizers in each direction. The core copies the
 whole chain into its active registers in one ``clk`` cycle, between 2 and 6 ``clk``
-cycles after the request edge of ``ring_clk``. With the core out of reset, the
-handshake is complete and ``UPD_PENDING`` is low again within 3 ``ring_clk``
-cycles of the request edge. A request made while a handshake is still in progress
-is held and served after it.
+cycles after the request edge of ``ring_clk``. The acknowledge returns through the
+same kind of synchronizer, so with the core out of reset the handshake is complete
+and ``UPD_PENDING`` is low again within 6 ``ring_clk`` cycles of the request edge.
+A request made while a handshake is still in progress is held and served after it,
+and its copy then follows the edge at which it is served.
 
 The copy must see a stationary chain. The host keeps ``ring_en`` low from the edge
 that samples ``ring_upd`` high until 3 ``ring_clk`` edges after the later of that
-edge and the rising of ``rst_n``. An update requested while the core is in reset is
-copied after the reset ends. A copy with ``BIST_START`` set starts BIST, and a copy
-with ``OVF_CLR`` set clears ``OVERFLOW``. Both bits stay in the chain, so the host
-clears them before the next update.
+edge and the rising of ``rst_n``. An update whose copy has not happened when
+``rst_n`` falls is copied after the reset ends. A copy that happened before the
+reset is lost with the rest of the active configuration, so the host requests an
+update after every core reset. A copy with ``BIST_START`` set starts BIST, and a
+copy with ``OVF_CLR`` set clears ``OVERFLOW``. Both act only on the copy that
+carries them, but stay in the chain, so the host clears them before the next
+update.
 
 BIST
 ----
@@ -329,8 +333,11 @@ cycles), runs the march, and returns the SRAMs. Pixels are dropped until the fir
 words that it overwrote are rewritten by the first row of each cell row.
 
 ``BIST_FAIL`` bit 0 is the delay-line SRAM of the top, and bit 1 + 2k + j is SRAM j
-of lane k. A bit is set when a read returned anything but the expected background.
-``BIST_FAIL`` and ``BIST_DONE`` are cleared when BIST starts and by ``rst_n``.
+of lane k. A bit is 1 when a read of that SRAM returned anything but the expected
+background. The bits read 0 while BIST runs and take their final values one
+``clk`` cycle before ``BIST_DONE`` rises. ``BIST_FAIL`` and ``BIST_DONE`` are cleared
+when BIST starts and by ``rst_n``. A copy with ``BIST_START`` set while BIST runs
+is ignored.
 
 Resets
 ------
@@ -342,8 +349,8 @@ synchronizers on their own clocks.
 select and refine pipelines, the FIFO (``res_valid`` falls asynchronously), the
 BIST controller and its status, ``OVERFLOW``, the core side of the update handshake,
 and the active configuration (all lanes disabled). It does not touch the chain or
-the ring side of the handshake: an update requested before or during the reset is
-copied after it. After ``rst_n`` rises, the inputs sampled on the first two ``clk``
+the ring side of the handshake: an update requested before or during the reset and
+not yet copied is copied after it, as the register ring section says. After ``rst_n`` rises, the inputs sampled on the first two ``clk``
 edges are ignored, and pixels are dropped until the first ``pix_sof`` sampled from
 the third edge on. The minimum low time of ``rst_n`` is 4 ``clk`` cycles.
 
