@@ -1,0 +1,38 @@
+include = "signoff/bogda_pss.limits.toml"
+design = "designs/bogda_pss.json"
+patience = 8
+
+[files]
+synth = "build/bogda_pss/1_synth.v"
+odb = "build/bogda_pss/6_final.odb"
+gds = "build/bogda_pss/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "pss_lane"
+lef = "build/pss_lane/views/pss_lane.lef"
+gds = "build/pss_lane/6_final.gds"
+lib = { slow = "build/pss_lane/views/pss_lane_slow.lib", typical = "build/pss_lane/views/pss_lane_typ.lib", fast = "build/pss_lane/views/pss_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bogda_pss/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bogda_pss/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bogda_pss/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

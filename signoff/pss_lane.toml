@@ -1,0 +1,29 @@
+include = "signoff/pss_lane.limits.toml"
+design = "designs/pss_lane.json"
+patience = 4
+
+[files]
+synth = "build/pss_lane/1_synth.v"
+odb = "build/pss_lane/6_final.odb"
+gds = "build/pss_lane/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pss_lane/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pss_lane/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pss_lane/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
