@@ -116,12 +116,18 @@ module pss_lane_hypothesis
     end
   end
 
-  // window select
+  // window select, split by the index's low bit so that p0 and p1 share their selects
+  localparam int PAIRS = WIN_TAPS / 2;
+
   logic [INDEX_WORD_BITS-1:0] index_now;
   logic [INDEX_BITS-1:0]      index;
   logic [FRACTION_BITS-1:0]   fraction;
-  logic [PIX_BITS-1:0]        taps [WIN_TAPS];
-  logic [PIX_BITS-1:0]        taps_next [WIN_TAPS];
+  logic [PIX_BITS-1:0]        taps_even [PAIRS];
+  logic [PIX_BITS-1:0]        taps_odd [PAIRS];
+  logic [PIX_BITS-1:0]        taps_after [PAIRS];
+  logic [PIX_BITS-1:0]        even;
+  logic [PIX_BITS-1:0]        odd;
+  logic [PIX_BITS-1:0]        after;
   logic                       left_of_row;
 
   assign index_now = sol1 ? index_start : index_next;
@@ -129,12 +135,16 @@ module pss_lane_hypothesis
   assign fraction = index_now[FRACTION_BITS-1:0];
 
   always_comb begin
-    for (int k = 0; k < WIN_TAPS; k++) begin
-      taps[k] = window1[PIX_BITS*k+:PIX_BITS];
-      taps_next[k] = window1[PIX_BITS*((k < WIN_TAPS - 1) ? k + 1 : k)+:PIX_BITS];
+    for (int k = 0; k < PAIRS; k++) begin
+      taps_even[k] = window1[PIX_BITS*(2*k)+:PIX_BITS];
+      taps_odd[k] = window1[PIX_BITS*(2*k+1)+:PIX_BITS];
+      taps_after[k] = window1[PIX_BITS*((k < PAIRS - 1) ? 2*k+2 : 2*k+1)+:PIX_BITS];
     end
   end
 
+  assign even = taps_even[index[INDEX_BITS-1:1]];
+  assign odd = taps_odd[index[INDEX_BITS-1:1]];
+  assign after = taps_after[index[INDEX_BITS-1:1]];
   assign left_of_row = ({1'b0, index} >= count1) || ((fraction != 0) && ({1'b0, index} + 1'b1 >= count1));
 
   logic [PIX_BITS-1:0]      pixel0;
@@ -144,23 +154,23 @@ module pss_lane_hypothesis
 
   always_ff @(posedge clk) begin
     if (valid1) begin
-      pixel0 <= taps[index];
-      pixel1 <= taps_next[index];
+      pixel0 <= index[0] ? odd : even;
+      pixel1 <= index[0] ? after : odd;
       fraction2 <= fraction;
       clamp2 <= index_now[INDEX_WORD_BITS-1] | left_of_row;
     end
   end
 
-  // interpolate
+  // interpolate as p0 + (p1 - p0) * f / 16, rounded
+  logic signed [PIX_BITS:0]   step;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [PIX_BITS+3:0] weighted;
+  logic signed [PIX_BITS+5:0] weighted;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]          weight0;
-  logic [PIX_BITS-1:0] interpolated;
-  logic                clamp3;
+  logic [PIX_BITS-1:0]        interpolated;
+  logic                       clamp3;
 
-  assign weight0 = 5'd16 - 5'(fraction2);
-  assign weighted = (PIX_BITS+4)'(pixel0) * (PIX_BITS+4)'(weight0) + (PIX_BITS+4)'(pixel1) * (PIX_BITS+4)'(fraction2) + (PIX_BITS+4)'(8);
+  assign step = $signed({1'b0, pixel1}) - $signed({1'b0, pixel0});
+  assign weighted = $signed({2'b0, pixel0, 4'b0}) + step * $signed({1'b0, fraction2}) + (PIX_BITS+6)'(8);
 
   always_ff @(posedge clk) begin
     if (valid2) begin
