@@ -13,51 +13,48 @@ module pss_lane
 #(
   parameter int HYP_PER_LANE = pss_pkg::HYP_PER_LANE
 ) (
-  input  logic                             clk,
-  input  logic                             rst_n,
-  input  logic                             test_mode,
-  input  logic                             scan_en,
-  input  logic [LANE_CHAINS-1:0]           scan_in,
-  output logic [LANE_CHAINS-1:0]           scan_out,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                               scan_en,
+  input  logic [LANE_CHAINS-1:0]             scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [LANE_CHAINS-1:0]             scan_out,
 
   // row header
-  input  logic                             hdr_valid,
-  input  logic [ROW_BITS-1:0]              hdr_row,
-  input  logic [BASE_BITS-1:0]             hdr_base,
-  input  logic [COEF_BITS*HYP_PER_LANE-1:0] coef_d0,
-  input  logic [COEF_BITS*HYP_PER_LANE-1:0] coef_dr,
-  input  logic [COEF_BITS*HYP_PER_LANE-1:0] coef_dc,
+  input  logic                               hdr_valid,
+  input  logic [ROW_BITS-1:0]                hdr_row,
+  input  logic [BASE_BITS-1:0]               hdr_base,
+  input  logic [COEF_BITS*HYP_PER_LANE-1:0]  coef_d0,
+  input  logic [COEF_BITS*HYP_PER_LANE-1:0]  coef_dr,
+  input  logic [COEF_BITS*HYP_PER_LANE-1:0]  coef_dc,
 
   // window bus
-  input  logic                             win_valid,
-  input  logic                             win_sol,
-  input  logic [PIX_BITS-1:0]              win_left,
-  input  logic [WIN_BITS-1:0]              win_pix,
-  input  logic [COUNT_BITS-1:0]            win_count,
+  input  logic                               win_valid,
+  input  logic                               win_sol,
+  input  logic [PIX_BITS-1:0]                win_left,
+  input  logic [WIN_BITS-1:0]                win_pix,
+  input  logic [COUNT_BITS-1:0]              win_count,
 
   // cell sums
-  output logic                             sum_valid,
-  output logic [SUM_BITS*HYP_PER_LANE-1:0] sum_data,
-  output logic                             sum_clamp,
+  output logic                               sum_valid,
+  output logic [SUM_BITS*HYP_PER_LANE-1:0]   sum_data,
+  output logic                               sum_clamp,
 
   // bist
-  input  logic                             bist_en,
-  input  logic                             bist_men,
-  input  logic                             bist_wen,
-  input  logic                             bist_ren,
-  input  logic [SRAM_ADDR_BITS-1:0]        bist_addr,
-  input  logic                             bist_data,
-  input  logic                             bist_clear,
-  output logic [1:0]                       bist_fail
+  input  logic                               bist_en,
+  input  logic                               bist_men,
+  input  logic                               bist_wen,
+  input  logic                               bist_ren,
+  input  logic [SRAM_ADDR_BITS-1:0]          bist_addr,
+  input  logic                               bist_data,
+  input  logic                               bist_clear,
+  output logic [1:0]                         bist_fail
 );
 
   // scan chains are stitched after synthesis
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic scan_unused;
-  assign scan_unused = scan_en;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign scan_out = scan_in & {LANE_CHAINS{1'b0}};
+  assign scan_out = '0;
 
   // window capture
   logic                  valid1;
