@@ -152,7 +152,7 @@ def window_base(config, row):
 
 
 def row_samples(config, row, left, right):
-    """Absolute differences and clamp flags, shape (HYPOTHESES, columns)."""
+    # absolute differences and clamp flags per hypothesis and column
     left = np.asarray(left, dtype=np.int64)
     right = np.asarray(right, dtype=np.int64)
     columns = np.arange(len(left), dtype=np.int64)
@@ -178,7 +178,6 @@ def row_samples(config, row, left, right):
 
 
 def select(sads, enabled):
-    """Minimum, refinement and flags: (h*, POS, CURV, END)."""
     enabled = sorted(enabled)
     best = min(enabled, key=lambda h: (sads[h], h))
     if best - 1 not in enabled or best + 1 not in enabled:
@@ -214,7 +213,7 @@ class Ambiguous(Exception):
 
 @dataclass
 class Copy:
-    """A copy of the chain into the active configuration at some clk edge in [first, last]."""
+    # the copy lands on one clk edge from first to last
     config: Config
     first: int
     last: int
@@ -262,8 +261,6 @@ class Expected:
 
 
 class Core:
-    """Cycle view of the core for one run: stimulus in, expected words and status out."""
-
     def __init__(self, stim, copies, pending=(), drops_allowed=False):
         self.valid = stim["valid"]
         self.sof = stim["sof"]
@@ -409,7 +406,7 @@ class Core:
     # output FIFO, one pass per latency
 
     def fifo(self, last_pixels, latency):
-        """Per word: (pop edge, DROP) when delivered, "dropped", or "lost" in a reset."""
+        # per word: (pop edge, DROP), "dropped", or "lost" in a reset
         writes = {}
         for i, last_pixel in enumerate(last_pixels):
             writes.setdefault(last_pixel + latency - 1, []).append(i)
@@ -475,7 +472,7 @@ class Core:
     # status field at a capture edge
 
     def status_at(self, edge, margin=40):
-        """Status bits 12:0 and the mask of the bits that are certain at a capture edge."""
+        # status bits and the mask of those that are certain at a capture edge
         value, mask = 0, (1 << STATUS_BITS) - 1
 
         # BIST_DONE and BIST_BUSY
