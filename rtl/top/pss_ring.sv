@@ -140,21 +140,22 @@ module pss_ring
     end
   end
 
-  // core side of the four-phase handshake
+  // core side of the four-phase handshake, cleared by the ring reset only
   logic req_sync;
   logic ack;
 
   pss_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (ring_rst_n),
     .d     (req),
     .q     (req_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // ack holds through a core reset, so a request copied before the reset is not copied again
+  always_ff @(posedge clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       ack <= 1'b0;
-    end else begin
+    end else if (rst_n) begin
       ack <= req_sync;
     end
   end
@@ -169,7 +170,7 @@ module pss_ring
   // copy of the stationary chain
   logic [ACTIVE_BITS-1:0] active;
 
-  assign copy = req_sync && !ack;
+  assign copy = rst_n && req_sync && !ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
