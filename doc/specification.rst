@@ -130,8 +130,9 @@ For hypothesis h at row r and column c, the disparity in units of 2^-18 pixel is
 
     d = D0 * 2^12 + DR * r * 2^4 + DC * c
 
-The start value D0 * 2^12 + DR * r * 2^4 is computed at each row start, and DC is
-added for each accepted pixel. The offset into the window is
+The start value D0 * 2^12 + DR * r * 2^4 is formed at each row start, and DC is
+added for each accepted pixel. Rows of a frame are numbered without gaps, so the
+product DR * r can be prepared while the previous row runs. The offset into the window is
 
     o = d - B * 2^18
 
@@ -157,9 +158,13 @@ at most 64 * 1,023 = 65,472, which fits 16 bits exactly.
 Configuration that applies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Coefficients (``D0``, ``DR``, ``DC``, ``B0``, ``BR``) are taken from the active
-configuration at each row start, within three cycles after the row's first pixel
-is accepted, and hold for the row. Lane enables and row width are taken at the
+Coefficients are taken from the active configuration once per row and hold for
+the row. ``D0``, ``DC``, ``B0`` and ``BR`` are taken within three cycles after the
+row's first pixel is accepted. The product DR * r is formed during the previous
+row by a serial multiplier in each hypothesis datapath, so ``DR`` is the value
+that was active between 12 and 30 cycles before the row's first pixel. For row 0
+the product is 0 and needs no ``DR``. A copy within 30 cycles before a row start,
+or 3 cycles after it, may therefore mix old and new coefficients in that row. Lane enables and row width are taken at the
 frame start. An update therefore applies cleanly from the next row (coefficients)
 or the next frame (enables and width). Results that mix configurations carry the
 UPD flag (see Result word).
