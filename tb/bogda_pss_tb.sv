@@ -225,11 +225,10 @@ module bogda_pss_tb;
   bit update_done = 1'b0;
   bit ring_reset_done = 1'b0;
   logic ring_out_log [MAX_RING_EDGES];
-  logic [IMAGE_BITS-1:0] last_image;
-  bit last_image_valid = 1'b0;
 
   task automatic check_read(longint j0, int event_index, logic [15:0] status_value,
-                            logic [15:0] status_mask);
+                            logic [15:0] status_mask, logic [CHAIN_BITS-1:0] before,
+                            logic [CHAIN_BITS-1:0] before_known);
     logic [CHAIN_BITS-1:0] read_image;
     for (int i = 0; i < CHAIN_BITS; i++)
       read_image[i] = ring_out_log[(j0 + 1 + i) % MAX_RING_EDGES];
@@ -238,14 +237,12 @@ module bogda_pss_tb;
       fail($sformatf("ring event %0d READ status %04h, expected %04h under mask %04h",
                      event_index, read_image[STATUS_BITS-1:0],
                      status_value[STATUS_BITS-1:0], status_mask[STATUS_BITS-1:0]));
-    if (last_image_valid) begin
-      for (int i = STATUS_BITS; i < CHAIN_BITS; i++)
-        if (read_image[i] !== last_image[i]) begin
-          fail($sformatf("ring event %0d READ chain bit %0d is %b, loaded %b",
-                         event_index, i, read_image[i], last_image[i]));
-          break;
-        end
-    end
+    for (int i = STATUS_BITS; i < CHAIN_BITS; i++)
+      if (before_known[i] && read_image[i] !== before[i]) begin
+        fail($sformatf("ring event %0d READ chain bit %0d is %b, loaded %b",
+                       event_index, i, read_image[i], before[i]));
+        break;
+      end
   endtask
 
   task automatic run_shifts();
@@ -255,6 +252,8 @@ module bogda_pss_tb;
       int image = ring_events[e][39:32];
       longint j0;
       logic [IMAGE_BITS-1:0] bits;
+      logic [CHAIN_BITS-1:0] before;
+      logic [CHAIN_BITS-1:0] before_known;
       if (action != ACTION_LOAD && action != ACTION_READ)
         continue;
       j0 = first_rise_after(clk_edge_ps(ring_events[e][79:48]));
@@ -266,6 +265,11 @@ module bogda_pss_tb;
       end
 
       bits = images[image];
+
+      // chain as it stands after the capture edge
+      wait_until(ring_fall_ps(j0));
+      before = shadow;
+      before_known = shadow_known;
       for (int i = 0; i < CHAIN_BITS; i++) begin
         wait_until(ring_fall_ps(j0 + i));
         ring_en = 1'b1;
@@ -278,10 +282,8 @@ module bogda_pss_tb;
 
       if (action == ACTION_READ) begin
         wait_until(ring_rise_ps(j0 + CHAIN_BITS));
-        check_read(j0, e, ring_events[e][31:16], ring_events[e][15:0]);
+        check_read(j0, e, ring_events[e][31:16], ring_events[e][15:0], before, before_known);
       end
-      last_image = bits;
-      last_image_valid = 1'b1;
     end
     shift_done = 1'b1;
   endtask
