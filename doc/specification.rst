@@ -247,13 +247,13 @@ below gives 20.
 Stage                                                  Cycles
 =====================================================  ======
 port register, flight to the window unit               2
-delay-line write, read and data capture, window shift  3
+delay-line address, access, capture, window shift      4
 window bus flight to the lane capture registers        1
 select, interpolate, difference, accumulate, cell sum  4
 sum flight to the top                                  1
 minimum over 32 with neighbours                        3
 parabolic refinement                                   3
-result flight and FIFO at the east edge                3
+result flight and FIFO at the east edge                2
 total                                                  20
 =====================================================  ======
 
