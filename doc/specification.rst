@@ -100,8 +100,9 @@ Cells
 Cell (m, n) covers rows 8m to 8m+7 and columns 8n to 8n+7. Only complete cells
 produce results: a row of W pixels has floor(W/8) cells, and cells are sent for
 cell row m only once its row 8m+7 is reached. A frame that ends inside a cell row
-sends nothing for that cell row. With W = 1,276, for example, each cell row gives
-159 words, and with W = 7 none.
+sends nothing for that cell row. A short row 8m+7 sends the cells that it completes
+and no others. With W = 1,276, for example, each cell row gives 159 words, and with
+W = 7 none.
 
 Hypotheses and arithmetic
 -------------------------
@@ -211,8 +212,8 @@ Bits       Name   Content
 =========  =====  ===========================================================
 
 SHORT is set on every word of cell row m if any of rows 8m to 8m+6 was short. The
-SAD, POS and CURV of a cell that a short row did not reach in full are then
-unspecified; the other cells of the row are exact.
+SAD, POS, CURV, END and CLAMP of a cell that a short row did not reach in full are
+then unspecified; the other cells of the row are exact.
 
 UPD is set on a word if an update was copied into the active configuration after
 its frame's ``pix_sof`` was accepted and no later than the acceptance of the cell's
@@ -272,7 +273,8 @@ and ``ring_out`` is CH[0]. The host sends bit 0 of the image first. On each risi
 edge with ``ring_en`` low, the status field CH[12:0] loads the current status; the
 other bits hold. Configuration bits have no reset. A read-back therefore shifts N
 bits out while shifting the same or a new image in, and the first 13 bits out are
-the status captured at the last edge with ``ring_en`` low.
+the status captured at the last edge with ``ring_en`` low. A status change in
+the core reaches the capture within 3 ``ring_clk`` edges.
 
 Bit map
 ~~~~~~~
@@ -315,8 +317,9 @@ and its copy then follows the edge at which it is served.
 The copy must see a stationary chain. The host keeps ``ring_en`` low from the edge
 that samples ``ring_upd`` high until 3 ``ring_clk`` edges after the later of that
 edge and the rising of ``rst_n``. An update whose copy has not happened when
-``rst_n`` falls is copied after the reset ends. A copy that happened before the
-reset is lost with the rest of the active configuration, so the host requests an
+``rst_n`` falls is copied after the reset ends, within 14 ``clk`` cycles of the rise
+of ``rst_n`` while the host rule still holds the chain. A copy that happened before
+the reset is lost with the rest of the active configuration, so the host requests an
 update after every core reset. A copy with ``BIST_START`` set starts BIST, and a
 copy with ``OVF_CLR`` set clears ``OVERFLOW``. Both act only on the copy that
 carries them, but stay in the chain, so the host clears them before the next
@@ -328,7 +331,8 @@ BIST
 BIST is started through the ring and runs a March C- test on all nine SRAMs in
 parallel through their BIST ports, with solid backgrounds:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
-It takes about 2,600 ``clk`` cycles.
+It takes about 2,600 ``clk`` cycles, and ``BIST_DONE`` rises at most 3,000 ``clk``
+cycles after the copy that starts it.
 
 From its start BIST owns every SRAM. It forces every lane's root clock gate on,
 drops pixels, holds each SRAM enable low for at least one cycle on either side of
@@ -351,13 +355,14 @@ Both resets assert asynchronously and are released through two-flop
 synchronizers on their own clocks.
 
 ``rst_n`` alone clears the core: the pixel pipeline, the lanes' control state, the
-select and refine pipelines, the FIFO (``res_valid`` falls asynchronously), the
-BIST controller and its status, ``OVERFLOW``, the core side of the update handshake,
-and the active configuration (all lanes disabled). It does not touch the chain or
-the ring side of the handshake: an update requested before or during the reset and
-not yet copied is copied after it, as the register ring section says. After ``rst_n`` rises, the inputs sampled on the first two ``clk``
-edges are ignored, and pixels are dropped until the first ``pix_sof`` sampled from
-the third edge on. The minimum low time of ``rst_n`` is 4 ``clk`` cycles.
+select and refine pipelines, the FIFO (``res_valid`` falls asynchronously) and a
+pending DROP, the BIST controller and its status, ``OVERFLOW``, the core side of the
+update handshake, and the active configuration (all lanes disabled). It does not
+touch the chain or the ring side of the handshake: an update requested before or
+during the reset and not yet copied is copied after it, as the register ring section
+says. After ``rst_n`` rises, the inputs sampled on the first two ``clk`` edges are
+ignored, and pixels are dropped until the first ``pix_sof`` sampled from the third
+edge on. The minimum low time of ``rst_n`` is 4 ``clk`` cycles.
 
 ``ring_rst_n`` alone clears the ring side of the handshake, the ring-side
 synchronizers and the status field. The chain's configuration bits and the core
