@@ -197,10 +197,10 @@ class Run:
     def read(self, config, at, status_check=True):
         return self.load(config, at, read=True, status_check=status_check)
 
-    def update(self, at, outcome="copy"):
+    def update(self, at, outcome="copy", delay=1):
         j0 = rise_after(clk_time(at))
         assert j0 >= self.update_free
-        request = j0 + 1
+        request = j0 + delay
         assert request > self.shift_free, f"{self.name}: update at {at} while shifting"
         self.events.append([at, UPDATE, 0, 0, 0])
         self.updates.append(dict(request=request, outcome=outcome, config=self.chain, at=at))
@@ -246,12 +246,14 @@ class Run:
     def copies(self):
         copies, pending = [], []
         windows = self.hold_windows()
+        for (_, hold_end), (request, _) in zip(windows, windows[1:]):
+            assert request > hold_end + 6, f"{self.name}: update at ring edge {request} meets a handshake"
         for update, (request, hold_end) in zip(self.updates, windows):
             first = clk_after(ring_rise(request))
             outcome = update["outcome"]
             config = update["config"]
             assert config is not None, f"{self.name}: update of a disturbed chain"
-            pending.append((first - 2, clk_after(ring_rise(hold_end)) + 24))
+            pending.append((first - 2, clk_after(ring_rise(hold_end + 6)) + 10))
             if outcome == "copy":
                 assert all(self.stim["rst_n"][first - 30: first + 30]), f"{self.name}: reset near update"
                 for m0, length in self.ring_resets:
@@ -267,14 +269,22 @@ class Run:
                 while not self.stim["rst_n"][end]:
                     end += 1
                 copies.append(Copy(config, end + 1, end + 15, maybe=(outcome == "maybe_after_reset")))
-            elif outcome in ("copy_then_reset", "copy_ring"):
+            elif outcome == "copy_ring":
                 copies.append(Copy(config, first, first + 7))
             else:
-                assert outcome == "none"
+                # a copy made before a core reset is lost with the active configuration
+                assert outcome in ("none", "copy_then_reset")
         return copies, pending, windows
 
     def finish(self, tail=60):
         copies, pending, windows = self.copies()
+
+        # ring_upd must be low while ring_rst_n is low
+        for update in self.updates:
+            j0 = rise_after(clk_time(update["at"]))
+            for m0, reset_length in self.ring_resets:
+                assert not (ring_fall(m0) < ring_fall(j0 + 2) and ring_fall(j0) < ring_fall(m0 + reset_length)), \
+                    f"{self.name}: ring reset at ring edge {m0} while ring_upd is high"
 
         for first, last in self.shifts:
             for request, hold_end in windows:
@@ -533,10 +543,10 @@ def reset_ring():
     assert run.chain is None
     ready = run.load(config, max(ready + 10, clk_after(ring_rise(run.shift_free)) + 10))
 
-    # ring reset in mid-handshake: the copy may happen or not
-    copied = run.update(ready + 10, outcome="maybe")
+    # ring reset in mid-handshake, after the copy and with ring_upd low again
+    copied = run.update(ready + 10, outcome="copy_ring")
     request = rise_after(clk_time(ready + 10)) + 1
-    released = run.ring_reset(clk_after(ring_rise(request)))
+    released = run.ring_reset(clk_after(ring_rise(request + 2)))
     left, right = plane_scene(run.rng, 8, 64, 30.0, 0.1, 0.001)
     run.now = max(copied + 60, released + 30)
     run.frame(left, right)
@@ -550,7 +560,7 @@ def reset_ring():
     run.read(config, run.now)
     run.finish()
     run.meta[1:5] = [32, 0, 0, 0]
-    assert [w.optional for w in run.words] == [True] * 8 + [False] * 8
+    assert [w.optional for w in run.words] == [False] * 16
     return run
 
 
@@ -571,30 +581,37 @@ def reset_sweep():
         first = clk_after(ring_rise(request))
         settle = first + 30
         if kind == "ring":
-            m0 = request + offset
-            outcome = {-1: "none", 0: "maybe"}.get(offset, "copy_ring")
-            released = run.ring_reset(clk_after(ring_fall(m0 - 1)))
-            settle = max(settle, released + 30)
+            if offset < 0:
+                # the reset ends so that the first edge it lets through samples ring_upd high
+                released = run.ring_reset(clk_after(ring_fall(request - 5)))
+                request += 1
+                first = clk_after(ring_rise(request))
+            else:
+                released = run.ring_reset(clk_after(ring_fall(request + offset - 1)))
+            outcome = "copy_ring"
+            settle = max(first + 30, released + 30)
         else:
             cut = first + offset
             fall = clk_time(cut - 1) + STIM_LAG
             rst_release = run.core_reset(cut)
             settle = max(settle, rst_release + 40)
+            # the copy lands on one of the edges first to first + 7
             if kind == "core":
-                if fall < clk_time(first + 1):
+                if fall < clk_time(first):
                     outcome = "after_reset"
-                elif fall > ring_rise(request) + 3 * RING_PERIOD:
+                elif fall > clk_time(first + 7):
                     outcome = "copy_then_reset"
                 else:
                     outcome = "maybe_after_reset"
             else:
-                released = run.ring_reset(cut - 1)
+                # ring_rst_n falls with rst_n, or after ring_upd is low again
+                released = run.ring_reset(max(cut - 1, clk_after(ring_fall(request))))
                 settle = max(settle, released + 30)
-                if fall > ring_rise(request) + 3 * RING_PERIOD:
+                if fall > clk_time(first + 7):
                     outcome = "copy_then_reset"
                 else:
                     outcome = "maybe_after_reset"
-        run.update(at, outcome=outcome)
+        run.update(at, outcome=outcome, delay=2 if kind == "ring" and offset < 0 else 1)
         run.now = settle
         run.frame(*scenes[0])
         run.idle(30)
@@ -608,7 +625,7 @@ def reset_sweep():
         entry("core", offset)
     for offset in range(-1, 26):
         entry("both", offset)
-    for offset in range(-1, 4):
+    for offset in (-1, 2, 3, 4, 5, 6):
         entry("ring", offset)
     run.read(config, run.now + 10)
     run.finish()
