@@ -227,8 +227,8 @@ module bogda_pss_tb;
   logic ring_out_log [MAX_RING_EDGES];
 
   task automatic check_read(longint j0, int event_index, logic [15:0] status_value,
-                            logic [15:0] status_mask, logic [CHAIN_BITS-1:0] before,
-                            logic [CHAIN_BITS-1:0] before_known);
+                            logic [15:0] status_mask, logic [CHAIN_BITS-1:0] chain_before,
+                            logic [CHAIN_BITS-1:0] known_before);
     logic [CHAIN_BITS-1:0] read_image;
     for (int i = 0; i < CHAIN_BITS; i++)
       read_image[i] = ring_out_log[(j0 + 1 + i) % MAX_RING_EDGES];
@@ -238,9 +238,9 @@ module bogda_pss_tb;
                      event_index, read_image[STATUS_BITS-1:0],
                      status_value[STATUS_BITS-1:0], status_mask[STATUS_BITS-1:0]));
     for (int i = STATUS_BITS; i < CHAIN_BITS; i++)
-      if (before_known[i] && read_image[i] !== before[i]) begin
+      if (known_before[i] && read_image[i] !== chain_before[i]) begin
         fail($sformatf("ring event %0d READ chain bit %0d is %b, loaded %b",
-                       event_index, i, read_image[i], before[i]));
+                       event_index, i, read_image[i], chain_before[i]));
         break;
       end
   endtask
@@ -252,8 +252,8 @@ module bogda_pss_tb;
       int image = ring_events[e][39:32];
       longint j0;
       logic [IMAGE_BITS-1:0] bits;
-      logic [CHAIN_BITS-1:0] before;
-      logic [CHAIN_BITS-1:0] before_known;
+      logic [CHAIN_BITS-1:0] chain_before;
+      logic [CHAIN_BITS-1:0] known_before;
       if (action != ACTION_LOAD && action != ACTION_READ)
         continue;
       j0 = first_rise_after(clk_edge_ps(ring_events[e][79:48]));
@@ -268,8 +268,8 @@ module bogda_pss_tb;
 
       // chain as it stands after the capture edge
       wait_until(ring_fall_ps(j0));
-      before = shadow;
-      before_known = shadow_known;
+      chain_before = shadow;
+      known_before = shadow_known;
       for (int i = 0; i < CHAIN_BITS; i++) begin
         wait_until(ring_fall_ps(j0 + i));
         ring_en = 1'b1;
@@ -282,7 +282,7 @@ module bogda_pss_tb;
 
       if (action == ACTION_READ) begin
         wait_until(ring_rise_ps(j0 + CHAIN_BITS));
-        check_read(j0, e, ring_events[e][31:16], ring_events[e][15:0], before, before_known);
+        check_read(j0, e, ring_events[e][31:16], ring_events[e][15:0], chain_before, known_before);
       end
     end
     shift_done = 1'b1;
@@ -418,13 +418,17 @@ module bogda_pss_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit word_due(logic [63:0] word, int index, int k);
+    return expected[index][159:128] <= k && word_matches(word, index);
+  endfunction
+
   task automatic take_word(logic [63:0] word, int k);
     int j = next_expect;
     bit skipped_required = 1'b0;
     bit skipped_optional = 1'b0;
     bit found = 1'b0;
     while (j < expect_count) begin
-      if (word_matches(word, j)) begin
+      if (word_due(word, j, k)) begin
         found = 1'b1;
         break;
       end
@@ -441,14 +445,24 @@ module bogda_pss_tb;
     if (verbose)
       $display("BENCH word %0d at cycle %0d: %016h, expect line %0d", received - 1, k, word, j);
 
+    // realign after a mismatch, so that one fault is reported once
     if (!found) begin
-      if (j < expect_count)
-        fail($sformatf("word %0d at cycle %0d is %016h, expected %016h under mask %016h (expect line %0d)",
-                       received - 1, k, word, expected[j][63:0], expected[j][127:64], j));
-      else
+      int later = j;
+      while (later < expect_count && !word_due(word, later, k))
+        later++;
+      if (j >= expect_count) begin
         fail($sformatf("word %0d at cycle %0d is %016h, none expected", received - 1, k, word));
-      if (!drops_allowed && j < expect_count)
-        next_expect = j + 1;
+      end else if (later < expect_count) begin
+        fail($sformatf("word %0d at cycle %0d is %016h, expect lines %0d to %0d never arrived (first %016h under mask %016h)",
+                       received - 1, k, word, j, later - 1, expected[j][63:0], expected[j][127:64]));
+        next_expect = later + 1;
+      end else begin
+        fail($sformatf("word %0d at cycle %0d is %016h, expected %016h under mask %016h (expect line %0d, last pixel at cycle %0d)",
+                       received - 1, k, word, expected[j][63:0], expected[j][127:64], j,
+                       expected[j][159:128]));
+        if (expected[j][159:128] <= k)
+          next_expect = j + 1;
+      end
       return;
     end
 
@@ -464,10 +478,7 @@ module bogda_pss_tb;
     // latency
     begin
       int last_pixel = expected[j][159:128];
-      if (k < last_pixel)
-        fail($sformatf("word %0d at cycle %0d leaves before its last pixel at cycle %0d",
-                       received - 1, k, last_pixel));
-      else if (!expected[j][161] && ready_held(last_pixel, k)) begin
+      if (!expected[j][161] && ready_held(last_pixel, k)) begin
         if (k - last_pixel > max_latency)
           max_latency = k - last_pixel;
         if (k - last_pixel > LATENCY_LIMIT)
