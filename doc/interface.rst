@@ -289,11 +289,10 @@ running.
 =================  ================  ===========================================  ===========================================
 Reset              Minimum low time  Clears                                       Leaves
 =================  ================  ===========================================  ===========================================
-``rst_n``          4 ``clk`` cycles  pixel pipeline, lane control, select and     the ring chain, the ring side of the
+``rst_n``          4 ``clk`` cycles  pixel pipeline, lane control, select and     the ring chain, both sides of the
                                      refine pipelines, output FIFO, pending       update handshake, the status field
                                      DROP, BIST controller and its status,
-                                     ``OVERFLOW``, core side of the handshake,
-                                     active configuration
+                                     ``OVERFLOW``, active configuration
 ``ring_rst_n``     2 ``ring_clk``    ring side of the handshake, ring-side        the chain's bits 13 to 1,585, the core
                    cycles            synchronizers, status field
 =================  ================  ===========================================  ===========================================

@@ -165,10 +165,12 @@ row's first pixel is accepted. The product DR * r is formed during the previous
 row by a serial multiplier in each hypothesis datapath, so ``DR`` is the value
 that was active between 12 and 30 cycles before the row's first pixel. For row 0
 the product is 0 and needs no ``DR``. A copy within 30 cycles before a row start,
-or 3 cycles after it, may therefore mix old and new coefficients in that row. Lane enables and row width are taken at the
-frame start. An update therefore applies cleanly from the next row (coefficients)
-or the next frame (enables and width). Results that mix configurations carry the
-UPD flag (see Result word).
+or 3 cycles after it, may therefore mix old and new coefficients in that row.
+Lane enables and row width are taken at the frame start, and a copy within 3
+cycles of a frame's ``pix_sof`` may mix them with the old window base, with UPD
+unspecified for that frame. An update therefore applies cleanly from the next row
+(coefficients) or the next frame (enables and width). Results that mix
+configurations carry the UPD flag (see Result word).
 
 Selection and refinement
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +314,10 @@ cycles after the request edge of ``ring_clk``. The acknowledge returns through t
 same kind of synchronizer, so with the core out of reset the handshake is complete
 and ``UPD_PENDING`` is low again within 6 ``ring_clk`` cycles of the request edge.
 A request made while a handshake is still in progress is held and served after it,
-and its copy then follows the edge at which it is served.
+and its copy then follows the edge at which it is served. The host therefore makes
+a new request only when ``UPD_PENDING`` reads 0, or at least 6 ``ring_clk`` cycles
+after its previous request, so that every copy falls inside the time in which it
+keeps ``ring_en`` low.
 
 The copy must see a stationary chain. The host keeps ``ring_en`` low from the edge
 that samples ``ring_upd`` high until 3 ``ring_clk`` edges after the later of that
@@ -356,11 +361,12 @@ synchronizers on their own clocks.
 
 ``rst_n`` alone clears the core: the pixel pipeline, the lanes' control state, the
 select and refine pipelines, the FIFO (``res_valid`` falls asynchronously) and a
-pending DROP, the BIST controller and its status, ``OVERFLOW``, the core side of the
-update handshake, and the active configuration (all lanes disabled). It does not
-touch the chain or the ring side of the handshake: an update requested before or
-during the reset and not yet copied is copied after it, as the register ring section
-says. After ``rst_n`` rises, the inputs sampled on the first two ``clk`` edges are
+pending DROP, the BIST controller and its status, ``OVERFLOW``, and the active
+configuration (all lanes disabled). It does not touch the chain or the update
+handshake, whose synchronizers and acknowledge are cleared only by ``ring_rst_n``.
+An update requested before or during the reset and not yet copied is therefore
+copied after it, and a copy made before the reset is not repeated, as the register
+ring section says. After ``rst_n`` rises, the inputs sampled on the first two ``clk`` edges are
 ignored, and pixels are dropped until the first ``pix_sof`` sampled from the third
 edge on. The minimum low time of ``rst_n`` is 4 ``clk`` cycles.
 
