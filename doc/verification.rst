@@ -1,0 +1,191 @@
+BOGDA-PSS verification
+======================
+
+The block is verified at its ports against a bit-exact reference model written
+from the specification. The model (model/pss_model.py) takes a run's stimulus,
+cycle by cycle, and the times at which ring updates can land, and gives the result
+words that the block must send, with a mask over the fields that the
+specification leaves open, and the status that each ring read-back must show. The
+case generator (model/gen_cases.py) builds every testbench run, calls the model
+and writes the run's files to tests/cases/NAME. The self-checking testbench
+(tb/bogda_pss_tb.sv) plays one folder against ``bogda_pss`` per run
+(``+test=NAME``). The lane is verified where it stands, inside the top.
+
+The cases are regenerated with ``python3 model/gen_cases.py`` and are committed
+with the generator. Every run uses a fixed seed, so regeneration gives the same
+files. The model's arithmetic has its own unit tests on hand-worked cases,
+``python3 -m pytest -q model``.
+
+Runs
+----
+
+Every run starts with ``rst_n`` low for 10 cycles and ``ring_rst_n`` low for 4
+``ring_clk`` cycles, then loads a chain image and copies it with an update, since
+the active configuration is zero after a core reset. A full load takes 1,586
+``ring_clk`` edges, about 11,100 ``clk`` cycles, and most runs need two or more.
+
+============  ========  ===========================================  ==============================================
+Run           Cycles    Drives                                       Checks
+============  ========  ===========================================  ==============================================
+workload      42,027    four lanes, W = 1,280, 24 rows back to back  480 words bit-exact, ``FIGURE hyp_per_cycle``
+                        without blanking, ``res_ready`` high, a      and ``FIGURE max_latency_cycles``
+                        textured plane matched near hypothesis 16
+idle          25,416    lanes enabled, clocks running, no pixels     no word, status all zero
+                        for 3,000 cycles, then a status read
+partial       31,787    lanes 0 and 1 only, 16 rows of 1,280, the    320 words, END where the minimum reaches
+                        match moving across hypothesis 15            hypothesis 15
+bist          54,966    BIST with every lane disabled and no         ``BIST_DONE`` and no ``BIST_FAIL`` after each
+                        pixels, then BIST started by a copy in row   BIST, the frame cut by BIST ends, rows without
+                        10 of a frame, rows going on without         ``pix_sof`` are dropped, the next frame is
+                        ``pix_sof``, then a clean frame              bit-exact
+ring          48,484    load, read-back, an update in row 10 of a    read-back of every image, UPD from the copy
+                        frame changing coefficients, lane enables    to the end of the frame, new coefficients from
+                        and width together, a stall that drops one   row 11, new enables and width from the next
+                        word, then ``OVF_CLR``                       frame, DROP, ``OVERFLOW`` set and cleared
+reset_core    20,580    ``rst_n`` low for 4 cycles in the last row   words in flight optional, ``pix_sof`` on the
+                        of a cell row, ``pix_sof`` on the first      first edge after the reset dropped, no word
+                        edge after it, a frame with no update, an    until an update, an update requested during
+                        update, a second reset during a request      the reset copied after it
+reset_ring    34,692    ``ring_rst_n`` for 2 ``ring_clk`` cycles in  words of the copy made before the ring reset,
+                        mid-shift and in mid-handshake, a fresh      words after a fresh update, read-back of the
+                        load and update                              reloaded image and status
+reset_sweep   47,798    60 entries: ``rst_n``, both resets, and      a short frame after each entry sends the
+                        ``ring_rst_n`` alone at minimum length,      copied configuration whole or nothing, the
+                        started from 1 ``clk`` cycle before to 25    frame after a fresh update is exact, the
+                        after an update request, each followed by    host rule holds, final status and read-back
+                        two short frames around a fresh update
+backpressure  28,643    ``res_ready`` low over the last row of cell  8 words kept, the rest dropped, DROP on the
+                        row 1, then high one cycle in 13 over the    next word written, ``res_data`` stable while
+                        last row of cell row 2                       stalled, ``OVERFLOW`` in the status
+edges         39,289    three frames: ``ROW_WIDTH`` 2,047 with       width saturation, cells of 8k+1 and 8k+7
+                        lines of 1,290 and base 224; W = 41 with     widths, SHORT, base 0 and 224, offset clamps
+                        base 0, lines of 48 and short rows; W =      at both ends, reads left of column 0,
+                        207 with the base moving per row, gaps,      fractions +8, -8, +1/2 and -1/2, ties and
+                        blanking and a frame start without           both ends of the range
+                        ``pix_sol``
+random        26,987    two random configurations and scenes, gaps   bit-exact words of both frames
+                        in ``pix_valid`` with junk data, blanking,
+                        short stalls of ``res_ready``
+============  ========  ===========================================  ==============================================
+
+All runs together take 400,669 ``clk`` cycles.
+
+Case files
+----------
+
+Each run has a folder tests/cases/NAME with the files below, all read by
+``$readmemh``, and a README.txt that says they are generated.
+
+=================  ==============================================================
+File               Content
+=================  ==============================================================
+config.hex         one chain image per line, 400 hex digits (bit i is CH[i],
+                   bits 1,586 to 1,599 zero), line index is the image number
+stim.hex           one 32-bit word per ``clk`` cycle k, sampled at rising edge k:
+                   [9:0] ``pix_right``, [19:10] ``pix_left``, [20] ``pix_sol``,
+                   [21] ``pix_sof``, [22] ``pix_valid``, [23] ``res_ready``,
+                   [24] ``rst_n``, [31:25] zero; the file length is the run
+                   length
+ring.hex           ring events in time order, 20 hex digits each: cycle[31:0],
+                   action[7:0], image[7:0], status value[15:0], status mask[15:0]
+expect.hex         expected words in order, 48 hex digits each: flags[31:0],
+                   last pixel cycle[31:0], mask[63:0], word[63:0]
+meta.hex           [0] run length, [1] enabled hypotheses, [2] first and [3] last
+                   pixel cycle of the measured stream, [4] flags
+=================  ==============================================================
+
+Ring actions are timed from the first ``ring_clk`` rising edge after ``clk`` edge
+``cycle``:
+
+=======  ===========  ====================================================================
+Action   Name         Effect
+=======  ===========  ====================================================================
+1        LOAD         ``ring_en`` high for exactly 1,586 edges while the image is shifted in
+2        UPDATE       ``ring_upd`` high from just after that edge for 2 ``ring_clk`` cycles,
+                      so the next edge is the request edge
+3        READ         status captured with ``ring_en`` low, then 1,586 bits shifted out
+                      while image ``image`` is shifted in, status bits 12:0 checked under
+                      the mask and bits 13 to 1,585 against the image loaded before
+4        RING_RESET   ``ring_rst_n`` low from the next falling edge for ``image`` cycles
+=======  ===========  ====================================================================
+
+A received word matches an expected one when (received & mask) equals (word &
+mask). Flag bit 0 marks a word that may be missing, and bit 1 a word that is left
+out of the latency figure. Meta flag bit 0 asks for the figures and bit 1 allows
+drops, in which case a missing word must be followed by a word with DROP set.
+
+The testbench runs ``clk`` with rising edge k at 10 ns + k times the period
+(7.142 ns) and ``ring_clk`` with rising edges at 5 ns + j times 50 ns. Inputs change
+1 ns after the ``clk`` edge before the one that samples them, and ring inputs at
+the falling edge. The generator computes every ring edge from these phases, so a
+case holds only for the 7.142 ns period.
+
+Uncertain timing in the model
+-----------------------------
+
+Where the specification allows a range of timings, the model works out every
+timing in the range and expects only what they share.
+
+* An update's copy lands on one ``clk`` edge from the first after the request
+  edge to seven later. The generator keeps that window away from every row start
+  and ``pix_sof``, from 2 edges before to 5 after, so each row's coefficients are
+  certain, and UPD is masked on a cell whose last pixel falls inside the window.
+* The output FIFO is modelled for every latency from 4 to 24 cycles. A word
+  dropped or lost in any of them is optional (in backpressure it is left to the
+  drop rule instead), DROP is masked unless all latencies agree, and a word that
+  waits in the FIFO in any of them is left out of the latency figure.
+* A core reset loses every word whose last pixel is less than 24 cycles before
+  ``rst_n`` falls, so those words are optional.
+* A status bit that could change within 40 ``clk`` cycles of the capture edge is
+  masked. BIST is taken to end 3,000 cycles after its copy.
+* In reset_sweep, a copy made before ``rst_n`` falls is lost and one whose window
+  lies after the fall is made after the reset. Entries whose reset meets the copy
+  window, and entries with both resets, expect the copied words as optional. The
+  active configuration is zeroed by a core reset before each entry, so a lost
+  copy sends no word at all.
+
+Review coverage
+---------------
+
+The rows are those of the design review table (doc/design_review.rst). Rows 6 and
+8 to 11 concern gating, timing, routing and utilization and are covered by
+sign-off and the project's scripts, not by the testbench.
+
+==============================================  ======================================
+Review row                                      Runs
+==============================================  ======================================
+1 (BIST clocks and SRAM enables)                bist
+2 (update in mid-frame)                         ring
+3 (realignment after a reset or a stall)        reset_core, backpressure
+4 (resets meeting an update)                    reset_ring, reset_sweep
+5 (base 224, long lines, width above 1,280)     edges
+7 (offset past 31.0)                            edges
+12 (pending update and a moving chain)          reset_sweep, reset_core
+13 (UPD on every later word)                    ring
+14 (fractions +8 and -8)                        edges
+15 (DROP on the next word written)              backpressure, ring
+16 (complete cells only, partials cleared)      edges
+==============================================  ======================================
+
+Model unit tests
+----------------
+
+model/test_model.py checks the model against cases worked by hand: the fractions
++8 and -8 of the specification's example, rounding of an exact half, ties and
+both ends of the range, a neighbour in a disabled lane, the SAD bound of 65,472,
+the window base clamp, the window fill at row start, offset clamps at both ends,
+the ring image round trip, floor(W/8) words for widths 8k+1 and 8k+7, width
+saturation, SHORT with the unreached cells masked, a frame with no lane, the full
+FIFO with DROP on the next word, and the words lost in a core reset.
+
+Limits
+------
+
+No run reaches row 2,048, so the rule that drops rows past 2,047 is not checked.
+A ``pix_sof`` on the third edge after a core reset is not checked, because only a
+pending update could make that frame send words, and its copy may land on that
+edge. Ring reset entries cannot drop a copy, since under the host rules
+``ring_upd`` is still high until after the copy, so the only uncertain copies are
+those of entries with a core reset. Back-to-back update requests, a copy with
+``BIST_START`` while BIST runs and a drop in the cycle of an ``OVF_CLR`` copy are
+not exercised.
