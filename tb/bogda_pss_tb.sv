@@ -496,10 +496,12 @@ module bogda_pss_tb;
 
   task automatic check_outputs(int k);
     logic ready = stim[k][23];
-    if (!rst_n)
-      reset_seen = 1'b1;
-    if (!reset_seen)
+
+    // from a random start the reset acts at the latest on the first clk edge that samples it low
+    if (!reset_seen) begin
+      reset_seen = !rst_n;
       return;
+    end
 
     if ($isunknown(res_valid))
       fail($sformatf("res_valid unknown at cycle %0d", k));
