@@ -49,7 +49,7 @@ reset_core    20,580    ``rst_n`` low for 4 cycles in the last row   words in fl
 reset_ring    34,692    ``ring_rst_n`` for 2 ``ring_clk`` cycles in  words of the copy made before the ring reset,
                         mid-shift and in mid-handshake, a fresh      words after a fresh update, read-back of the
                         load and update                              reloaded image and status
-reset_sweep   47,798    60 entries: ``rst_n``, both resets, and      a short frame after each entry sends the
+reset_sweep   48,645    60 entries: ``rst_n``, both resets, and      a short frame after each entry sends the
                         ``ring_rst_n`` alone at minimum length,      copied configuration whole or nothing, the
                         started from 1 ``clk`` cycle before to 25    frame after a fresh update is exact, the
                         after an update request, each followed by    host rule holds, final status and read-back
@@ -68,7 +68,7 @@ random        26,987    two random configurations and scenes, gaps   bit-exact w
                         short stalls of ``res_ready``
 ============  ========  ===========================================  ==============================================
 
-All runs together take 400,669 ``clk`` cycles.
+All runs together take 401,516 ``clk`` cycles.
 
 Case files
 ----------
@@ -127,9 +127,11 @@ Where the specification allows a range of timings, the model works out every
 timing in the range and expects only what they share.
 
 * An update's copy lands on one ``clk`` edge from the first after the request
-  edge to seven later. The generator keeps that window away from every row start
-  and ``pix_sof``, from 2 edges before to 5 after, so each row's coefficients are
-  certain, and UPD is masked on a cell whose last pixel falls inside the window.
+  edge to seven later. The generator keeps that window away from every
+  ``pix_sof``, from 2 edges before to 5 after, and from every later row start,
+  from 32 edges before (``DR`` is taken during the previous row) to 5 after, so
+  each row's coefficients are certain. UPD is masked on a cell whose last pixel
+  falls inside the window.
 * The output FIFO is modelled for every latency from 4 to 24 cycles. A word
   dropped or lost in any of them is optional (in backpressure it is left to the
   drop rule instead), DROP is masked unless all latencies agree, and a word that

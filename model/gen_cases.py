@@ -447,7 +447,7 @@ def bist():
 def ring():
     run = Run("ring", 5)
     before = plane_config(30.0, 0.1, 0.001, 0.4, 15.5, 14.0, 64, 0xF)
-    after = plane_config(30.0, 0.1, 0.001, 0.25, 12.0, 12.0, 72, 0x6)
+    after = plane_config(30.0, 0.12, 0.001, 0.25, 12.0, 12.0, 72, 0x6)
     after.b0 -= 3
     clear = Config.unpack(after.pack())
     clear.ovf_clr = 1
@@ -460,7 +460,7 @@ def ring():
     run.now = ready + 20
     left, right = plane_scene(run.rng, 24, 72, 30.0, 0.1, 0.001)
     starts = run.frame(left, right)
-    run.update(starts[10] + 30)
+    run.update(starts[10] + 4)
     run.idle(100)
 
     # next frame: new enables and width, stall over the last row of cell row 1
@@ -616,7 +616,7 @@ def reset_sweep():
         run.frame(*scenes[0])
         run.idle(30)
         copied = run.update(run.now)
-        run.now = copied + 20
+        run.now = copied + 30
         run.frame(*scenes[1])
         run.idle(30)
         expected.append(outcome)

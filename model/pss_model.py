@@ -339,7 +339,9 @@ class Core:
                 continue
 
             if self.sof[k] or self.sol[k]:
-                config, tainted = self.config_at(k)
+                # DR * r of a later row is prepared during the row before it
+                early = 2 if self.sof[k] else 32
+                config, tainted = self.config_at(k, early=early)
                 row = Row(start=k, config=config, tainted=tainted)
                 frame.rows.append(row)
                 column = 0
