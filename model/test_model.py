@@ -10,7 +10,10 @@ def stream(length):
             for name in ("valid", "sof", "sol", "left", "right", "ready", "rst_n")}
 
 
-def frame_stim(width, rows, line=None, start=10, tail=60, left=None, right=None):
+START = 60
+
+
+def frame_stim(width, rows, line=None, start=START, tail=60, left=None, right=None):
     line = line or width
     stim = stream(start + rows * max(line, 16) + tail)
     stim["ready"][:] = 1
@@ -153,7 +156,7 @@ def test_width_saturates():
 def test_short_row_flags_cell_row():
     stim = frame_stim(32, 16)
     # row 3 ends after 12 pixels
-    k = 10 + 3 * 32
+    k = START + 3 * 32
     stim["valid"][k + 12: k + 32] = 0
     words = run(stim, flat_config(32))
     assert len(words) == 8
@@ -170,7 +173,7 @@ def test_frame_needs_lanes():
 
 def test_full_fifo_drops_and_flags_next_word():
     stim = frame_stim(128, 16)
-    last_row = 10 + 7 * 128
+    last_row = START + 7 * 128
     stim["ready"][last_row - 10: last_row + 128 + 40] = 0
     words = run(stim, flat_config(128), drops_allowed=True)
     assert len(words) == 32
@@ -184,7 +187,7 @@ def test_full_fifo_drops_and_flags_next_word():
 
 def test_fifo_drops_without_allowance_are_optional():
     stim = frame_stim(128, 16)
-    last_row = 10 + 7 * 128
+    last_row = START + 7 * 128
     stim["ready"][last_row - 10: last_row + 128 + 40] = 0
     words = run(stim, flat_config(128))
     assert [word.optional for word in words[:16]] == [False] * 8 + [True] * 8
@@ -192,7 +195,7 @@ def test_fifo_drops_without_allowance_are_optional():
 
 def test_core_reset_loses_words_in_flight():
     stim = frame_stim(64, 16)
-    cut = 10 + 15 * 64 + 40
+    cut = START + 15 * 64 + 40
     stim["rst_n"][cut: cut + 4] = 0
     words = run(stim, flat_config(64))
     assert len(words) == 8 + 5
