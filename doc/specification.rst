@@ -197,21 +197,21 @@ frac is +8; for 101, 100, 300 it is -8.
 Result word
 -----------
 
-=========  =====  ===========================================================
-Bits       Name   Content
-=========  =====  ===========================================================
-63         SOF    1 for cell (0, 0) of a frame
-62:55      CROW   cell row m (0 to 255)
-54:47      CCOL   cell column n (0 to 159)
-46:38      POS    16 * h* + frac (0 to 496)
-37:22      MINSAD S[h*]
-21:5       CURV   c2, or 0 with END
-4          SHORT  a row of this cell row was short (see below)
-3          DROP   one or more words were dropped just before this one
-2          UPD    an update landed before this cell completed (see below)
-1          END    the minimum lies at an end of the enabled range
-0          CLAMP  an enabled hypothesis clamped its offset or read left of column 0
-=========  =====  ===========================================================
+=========  ======  ===========================================================
+Bits       Name    Content
+=========  ======  ===========================================================
+63         SOF     1 for cell (0, 0) of a frame
+62:55      CROW    cell row m (0 to 255)
+54:47      CCOL    cell column n (0 to 159)
+46:38      POS     16 * h* + frac (0 to 496)
+37:22      MINSAD  S[h*]
+21:5       CURV    c2, or 0 with END
+4          SHORT   a row of this cell row was short (see below)
+3          DROP    one or more words were dropped just before this one
+2          UPD     an update landed before this cell completed (see below)
+1          END     the minimum lies at an end of the enabled range
+0          CLAMP   an enabled hypothesis clamped its offset or read left of column 0
+=========  ======  ===========================================================
 
 SHORT is set on every word of cell row m if any of rows 8m to 8m+6 was short. The
 SAD, POS, CURV, END and CLAMP of a cell that a short row did not reach in full are
@@ -281,24 +281,24 @@ the core reaches the capture within 3 ``ring_clk`` edges.
 Bit map
 ~~~~~~~
 
-==================  =================  =================================================
-Bits                Field              Meaning
-==================  =================  =================================================
-0                   ``BIST_DONE``      status: BIST has finished since it last started
-1                   ``BIST_BUSY``      status: BIST is running
-10:2                ``BIST_FAIL``      status: one bit per SRAM, see BIST
-11                  ``OVERFLOW``       status: a result word was dropped (sticky)
-12                  ``UPD_PENDING``    status: an update handshake is in progress
-13                  ``BIST_START``     an update with this bit set starts BIST
-14                  ``OVF_CLR``        an update with this bit set clears ``OVERFLOW``
-18:15               ``LANE_EN``        lane k enabled by bit k (at frame start)
-29:19               ``ROW_WIDTH``      row width W in pixels, saturated to 1,280
-37:30               ``B0``             window base at row 0, pixels
-49:38               ``BR``             window base slope, 2^-10 pixel per row, signed
-50+48h+15:50+48h    ``D0[h]``          hypothesis h, h = 0 to 31
-50+48h+31:50+48h+16 ``DR[h]``
-50+48h+47:50+48h+32 ``DC[h]``
-==================  =================  =================================================
+====================  =================  =================================================
+Bits                  Field              Meaning
+====================  =================  =================================================
+0                     ``BIST_DONE``      status: BIST has finished since it last started
+1                     ``BIST_BUSY``      status: BIST is running
+10:2                  ``BIST_FAIL``      status: one bit per SRAM, see BIST
+11                    ``OVERFLOW``       status: a result word was dropped (sticky)
+12                    ``UPD_PENDING``    status: an update handshake is in progress
+13                    ``BIST_START``     an update with this bit set starts BIST
+14                    ``OVF_CLR``        an update with this bit set clears ``OVERFLOW``
+18:15                 ``LANE_EN``        lane k enabled by bit k (at frame start)
+29:19                 ``ROW_WIDTH``      row width W in pixels, saturated to 1,280
+37:30                 ``B0``             window base at row 0, pixels
+49:38                 ``BR``             window base slope, 2^-10 pixel per row, signed
+50+48h+15:50+48h      ``D0[h]``          hypothesis h, h = 0 to 31
+50+48h+31:50+48h+16  ``DR[h]``
+50+48h+47:50+48h+32  ``DC[h]``
+====================  =================  =================================================
 
 The active configuration holds bits 15 to 1,585 of the last copy. ``rst_n`` sets
 it to zero, so every lane is disabled and the block sends nothing until an update.
