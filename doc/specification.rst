@@ -281,24 +281,24 @@ the core reaches the capture within 3 ``ring_clk`` edges.
 Bit map
 ~~~~~~~
 
-====================  =================  =================================================
-Bits                  Field              Meaning
-====================  =================  =================================================
-0                     ``BIST_DONE``      status: BIST has finished since it last started
-1                     ``BIST_BUSY``      status: BIST is running
-10:2                  ``BIST_FAIL``      status: one bit per SRAM, see BIST
-11                    ``OVERFLOW``       status: a result word was dropped (sticky)
-12                    ``UPD_PENDING``    status: an update handshake is in progress
-13                    ``BIST_START``     an update with this bit set starts BIST
-14                    ``OVF_CLR``        an update with this bit set clears ``OVERFLOW``
-18:15                 ``LANE_EN``        lane k enabled by bit k (at frame start)
-29:19                 ``ROW_WIDTH``      row width W in pixels, saturated to 1,280
-37:30                 ``B0``             window base at row 0, pixels
-49:38                 ``BR``             window base slope, 2^-10 pixel per row, signed
-50+48h+15:50+48h      ``D0[h]``          hypothesis h, h = 0 to 31
-50+48h+31:50+48h+16  ``DR[h]``
-50+48h+47:50+48h+32  ``DC[h]``
-====================  =================  =================================================
+======================  =================  =================================================
+Bits                    Field              Meaning
+======================  =================  =================================================
+0                       ``BIST_DONE``      status: BIST has finished since it last started
+1                       ``BIST_BUSY``      status: BIST is running
+10:2                    ``BIST_FAIL``      status: one bit per SRAM, see BIST
+11                      ``OVERFLOW``       status: a result word was dropped (sticky)
+12                      ``UPD_PENDING``    status: an update handshake is in progress
+13                      ``BIST_START``     an update with this bit set starts BIST
+14                      ``OVF_CLR``        an update with this bit set clears ``OVERFLOW``
+18:15                   ``LANE_EN``        lane k enabled by bit k (at frame start)
+29:19                   ``ROW_WIDTH``      row width W in pixels, saturated to 1,280
+37:30                   ``B0``             window base at row 0, pixels
+49:38                   ``BR``             window base slope, 2^-10 pixel per row, signed
+50+48h+15:50+48h        ``D0[h]``          hypothesis h, h = 0 to 31
+50+48h+31:50+48h+16     ``DR[h]``
+50+48h+47:50+48h+32     ``DC[h]``
+======================  =================  =================================================
 
 The active configuration holds bits 15 to 1,585 of the last copy. ``rst_n`` sets
 it to zero, so every lane is disabled and the block sends nothing until an update.
@@ -489,15 +489,15 @@ both clocks run at 50 ns, ``test_mode`` is 1, and ``scan_en`` is 0 and 1.
 
 Port budgets count from the mean clock arrival at the port registers:
 
-==========================  ==========  ==================================
-Ports                       Mode        Budget
-==========================  ==========  ==================================
-``pix_*``                   func        input delay 3.2 ns
-``res_ready``               func        input delay 3.6 ns
-``res_valid``, ``res_data``  func        output delay 2.9 ns
-``ring_*``                  func        25 ns against ``ring_clk``
-every port                  test modes  20 ns in and out
-==========================  ==========  ==================================
+============================  ==========  ==================================
+Ports                         Mode        Budget
+============================  ==========  ==================================
+``pix_*``                     func        input delay 3.2 ns
+``res_ready``                 func        input delay 3.6 ns
+``res_valid``, ``res_data``   func        output delay 2.9 ns
+``ring_*``                    func        25 ns against ``ring_clk``
+every port                    test modes  20 ns in and out
+============================  ==========  ==================================
 
 Every input is driven by ``sg13g2_buf_4`` and every output loads 10 fF.
 
