@@ -149,7 +149,7 @@ interpolated right pixel is
 
     q = (p0 * (16 - f) + p1 * f + 8) >> 4
 
-and the absolute difference is a = |L[c] - q|, at most 1,023. If i >= v, or f > 0
+and the absolute difference is a = abs(L[c] - q), at most 1,023. If i >= v, or f > 0
 and i + 1 >= v, the sample used a pixel left of column 0 and the cell's CLAMP flag
 is set.
 
