@@ -82,9 +82,12 @@ module pss_lane
   // header and pipeline control
   logic                        header_stage1;
   logic                        header_stage2;
-  logic                        header_stage3;
-  logic [ROW_BITS-1:0]         header_row;
+  logic                        header_first;
   logic [BASE_BITS-1:0]        header_base;
+  logic                        serial_load;
+  logic                        serial_step;
+  logic                        serial_done;
+  logic                        serial_bit;
   logic [2:0]                  position1;
   logic [CELL_COLUMN_BITS-1:0] cell1;
   logic [2:0]                  phase1;
@@ -108,9 +111,12 @@ module pss_lane
     .hdr_base      (hdr_base),
     .header_stage1 (header_stage1),
     .header_stage2 (header_stage2),
-    .header_stage3 (header_stage3),
-    .header_row    (header_row),
+    .header_first  (header_first),
     .header_base   (header_base),
+    .serial_load   (serial_load),
+    .serial_step   (serial_step),
+    .serial_done   (serial_done),
+    .serial_bit    (serial_bit),
     .valid1        (valid1),
     .sol1          (sol1),
     .left1         (left1),
@@ -149,9 +155,12 @@ module pss_lane
       .coef_dc        (coef_dc[COEF_BITS*h+:COEF_BITS]),
       .header_stage1  (header_stage1),
       .header_stage2  (header_stage2),
-      .header_stage3  (header_stage3),
-      .header_row     (header_row),
+      .header_first   (header_first),
       .header_base    (header_base),
+      .serial_load    (serial_load),
+      .serial_step    (serial_step),
+      .serial_done    (serial_done),
+      .serial_bit     (serial_bit),
       .valid1         (valid1),
       .sol1           (sol1),
       .window1        (window1),

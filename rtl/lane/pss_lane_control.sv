@@ -10,9 +10,14 @@ module pss_lane_control
   input  logic [BASE_BITS-1:0]        hdr_base,
   output logic                        header_stage1,
   output logic                        header_stage2,
-  output logic                        header_stage3,
-  output logic [ROW_BITS-1:0]         header_row,
+  output logic                        header_first,
   output logic [BASE_BITS-1:0]        header_base,
+
+  // serial product of DR and the next row index
+  output logic                        serial_load,
+  output logic                        serial_step,
+  output logic                        serial_done,
+  output logic                        serial_bit,
 
   // captured pixel
   input  logic                        valid1,
@@ -41,13 +46,13 @@ module pss_lane_control
     if (!rst_n) begin
       header_stage1 <= 1'b0;
       header_stage2 <= 1'b0;
-      header_stage3 <= 1'b0;
     end else begin
       header_stage1 <= hdr_valid;
       header_stage2 <= header_stage1;
-      header_stage3 <= header_stage2;
     end
   end
+
+  logic [ROW_BITS-1:0] header_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,6 +63,68 @@ module pss_lane_control
       header_base <= hdr_base;
     end
   end
+
+  assign header_first = (header_row == '0);
+
+  // serial run: load, one step per row index bit, two idle cycles, done
+  // The idle cycles make the DR of the product that a row takes at least 12 cycles older
+  // than the row's first pixel at the pixel port.
+  localparam int SERIAL_LAST = ROW_BITS + 3;
+  localparam int SERIAL_COUNT_BITS = $clog2(SERIAL_LAST + 1);
+
+  logic [SERIAL_COUNT_BITS-1:0] serial_count;
+  logic                         serial_run;
+  logic                         serial_end;
+  logic                         serial_restart;
+  logic                         activity;
+  logic                         active_now;
+  logic                         active_before;
+
+  assign activity = hdr_valid || valid1;
+  assign serial_end = serial_run && (serial_count == SERIAL_COUNT_BITS'(SERIAL_LAST));
+  assign serial_restart = hdr_valid || serial_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      serial_count <= '0;
+    end else if (serial_restart) begin
+      serial_count <= '0;
+    end else if (serial_run) begin
+      serial_count <= serial_count + 1'b1;
+    end
+  end
+
+  // runs go on while a header or pixel came during this run or the one before
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      serial_run <= 1'b0;
+      active_now <= 1'b0;
+      active_before <= 1'b0;
+    end else if (serial_restart) begin
+      serial_run <= activity || active_now || active_before;
+      active_now <= 1'b0;
+      active_before <= activity || active_now;
+    end else if (activity) begin
+      active_now <= 1'b1;
+    end
+  end
+
+  assign serial_load = serial_run && (serial_count == '0);
+  assign serial_step = serial_run && (serial_count != '0) && (serial_count <= SERIAL_COUNT_BITS'(ROW_BITS));
+  assign serial_done = serial_end && !hdr_valid;
+
+  // row index bits, lowest first
+  logic [ROW_BITS-1:0] serial_row;
+
+  always_ff @(posedge clk) begin
+    if (serial_load) begin
+      serial_row <= header_row + 1'b1;
+    end else if (serial_step) begin
+      serial_row <= serial_row >> 1;
+    end
+  end
+
+  assign serial_bit = serial_row[0];
 
   // column and row phase of the captured pixel
   logic [COLUMN_BITS-1:0] column_next;

@@ -11,9 +11,14 @@ module pss_lane_hypothesis
   input  logic [COEF_BITS-1:0]    coef_dc,
   input  logic                    header_stage1,
   input  logic                    header_stage2,
-  input  logic                    header_stage3,
-  input  logic [ROW_BITS-1:0]     header_row,
+  input  logic                    header_first,
   input  logic [BASE_BITS-1:0]    header_base,
+
+  // serial product of DR and the next row index
+  input  logic                    serial_load,
+  input  logic                    serial_step,
+  input  logic                    serial_done,
+  input  logic                    serial_bit,
 
   // captured pixel
   input  logic                    valid1,
@@ -33,8 +38,7 @@ module pss_lane_hypothesis
   output logic                    segment_clamp
 );
 
-  localparam int PRODUCT_LOW_BITS = COEF_BITS + 7;
-  localparam int PRODUCT_HIGH_BITS = COEF_BITS + 6;
+  localparam int PRODUCT_BITS = COEF_BITS + ROW_BITS;
   localparam int INDEX_WORD_BITS = 1 + INDEX_BITS + FRACTION_BITS;
   localparam int SEGMENT_BITS = 13;
 
@@ -54,36 +58,55 @@ module pss_lane_hypothesis
 
   // coefficient snapshot
   logic [COEF_BITS-1:0] d0_held;
-  logic [COEF_BITS-1:0] dr_held;
   logic [COEF_BITS-1:0] dc_next;
 
   always_ff @(posedge clk) begin
     if (hdr_valid) begin
       d0_held <= coef_d0;
-      dr_held <= coef_dr;
       dc_next <= coef_dc;
     end
   end
 
-  // row start value, stage 1
-  logic signed [PRODUCT_LOW_BITS-1:0]  product_low;
-  logic signed [PRODUCT_HIGH_BITS-1:0] product_high;
-  logic signed [OFFSET_BITS-1:0]       base_term;
+  // serial product, DR times the next row index
+  logic [COEF_BITS-1:0]    multiplicand;
+  logic [COEF_BITS-1:0]    addend;
+  logic [COEF_BITS:0]      step_sum;
+  logic [PRODUCT_BITS-1:0] accumulator;
+  logic [PRODUCT_BITS-1:0] product;
+
+  assign addend = serial_bit ? multiplicand : '0;
+  assign step_sum = {accumulator[PRODUCT_BITS-1], accumulator[PRODUCT_BITS-1:ROW_BITS]} + {addend[COEF_BITS-1], addend};
 
   always_ff @(posedge clk) begin
-    if (header_stage1) begin
-      product_low <= $signed(dr_held) * $signed({1'b0, header_row[5:0]});
-      product_high <= $signed(dr_held) * $signed({1'b0, header_row[ROW_BITS-1:6]});
-      base_term <= $signed({{(OFFSET_BITS-COEF_BITS-12){d0_held[COEF_BITS-1]}}, d0_held, 12'b0}) - $signed({{(OFFSET_BITS-BASE_BITS-OFFSET_POINT){1'b0}}, header_base, {OFFSET_POINT{1'b0}}});
+    if (serial_load) begin
+      multiplicand <= coef_dr;
     end
   end
 
-  // row start value, stage 2
-  logic signed [OFFSET_BITS-1:0] start_next;
+  always_ff @(posedge clk) begin
+    if (serial_load) begin
+      accumulator <= '0;
+    end else if (serial_step) begin
+      accumulator <= {step_sum, accumulator[ROW_BITS-1:1]};
+    end
+  end
+
+  // serial_done is held off at a header, so the product stays put through the header stages
+  always_ff @(posedge clk) begin
+    if (serial_done) begin
+      product <= accumulator;
+    end
+  end
+
+  // row start value
+  logic [OFFSET_BITS-1:0] row_term;
+  logic [OFFSET_BITS-1:0] start_next;
+
+  assign row_term = header_first ? '0 : {{(OFFSET_BITS-PRODUCT_BITS-4){product[PRODUCT_BITS-1]}}, product, 4'b0};
 
   always_ff @(posedge clk) begin
-    if (header_stage2) begin
-      start_next <= base_term + (OFFSET_BITS'(product_high) <<< 10) + (OFFSET_BITS'(product_low) <<< 4);
+    if (header_stage1) begin
+      start_next <= {{(OFFSET_BITS-COEF_BITS-12){d0_held[COEF_BITS-1]}}, d0_held, 12'b0} - {{(OFFSET_BITS-BASE_BITS-OFFSET_POINT){1'b0}}, header_base, {OFFSET_POINT{1'b0}}} + row_term;
     end
   end
 
@@ -91,7 +114,7 @@ module pss_lane_hypothesis
   logic [INDEX_WORD_BITS-1:0] index_start;
 
   always_ff @(posedge clk) begin
-    if (header_stage3) begin
+    if (header_stage2) begin
       index_start <= clamp_offset(start_next);
     end
   end
