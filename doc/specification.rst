@@ -162,8 +162,11 @@ Configuration that applies
 Coefficients are taken from the active configuration once per row and hold for
 the row. ``D0``, ``DC``, ``B0`` and ``BR`` are taken within three cycles after the
 row's first pixel is accepted. The product DR * r is formed during the previous
-row by a serial multiplier in each hypothesis datapath, so ``DR`` is the value
-that was active between 12 and 30 cycles before the row's first pixel. For row 0
+row by a serial multiplier in each hypothesis datapath. Its runs repeat every 15
+cycles while the lane's clock runs, so ``DR`` is the value that was active between
+12 and 30 cycles before the row's first pixel. After a pause in the pixel stream
+long enough to stop the lane's clock (32 cycles), it is the value that was active
+at the end of the previous row. For row 0
 the product is 0 and needs no ``DR``. A copy within 30 cycles before a row start,
 or 3 cycles after it, may therefore mix old and new coefficients in that row.
 Lane enables and row width are taken at the frame start, and a copy within 3
@@ -428,7 +431,9 @@ Timing
 All lane inputs come from registers in the top's band and all lane outputs are
 registered inside the lane, so every path that crosses the lane edge has one
 register at each end. ``hdr_valid`` arrives at least 3 cycles before the
-``win_valid`` with ``win_sol`` of the same row, and at most once per row. The
+``win_valid`` with ``win_sol`` of the same row, at most once per row, after the
+previous row's ``win_sol``, and at least 16 cycles after the previous
+``hdr_valid``. The
 lane samples ``coef_*`` with ``hdr_valid``. ``sum_valid`` follows the
 ``win_valid`` of the cell's last pixel by exactly ``LANE_LATENCY`` cycles (5). The
 BIST inputs are registered once in the lane's collars; a read's data is compared
