@@ -10,6 +10,10 @@ gds = "build/pss_lane/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the top's delay line, simulated with the rest of the top around the lane
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pss_lane/func.sdc"]
