@@ -330,7 +330,7 @@ module bogda_pss_tb;
     ring_reset_done = 1'b1;
   endtask
 
-  // ring monitor: chain shadow, ring_out and the host rule
+  // chain shadow, ring_out and host rule
   logic [CHAIN_BITS-1:0] shadow;
   logic [CHAIN_BITS-1:0] shadow_known = '0;
   bit rst_rose = 1'b0;
