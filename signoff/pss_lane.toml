@@ -31,3 +31,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# lane port budgets: a register at each end of every crossing of the lane edge
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
