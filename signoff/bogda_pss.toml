@@ -36,3 +36,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# scan ports in func: scan_en is 0, so they only see the chain ends' functional flops
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 2.9]
