@@ -38,10 +38,11 @@ bist          54,966    BIST with every lane disabled and no         ``BIST_DONE
                         pixels, then BIST started by a copy in row   BIST, the frame cut by BIST ends, rows without
                         10 of a frame, rows going on without         ``pix_sof`` are dropped, the next frame is
                         ``pix_sof``, then a clean frame              bit-exact
-ring          48,484    load, read-back, an update in row 10 of a    read-back of every image, UPD from the copy
-                        frame changing coefficients, lane enables    to the end of the frame, new coefficients from
-                        and width together, a stall that drops one   row 11, new enables and width from the next
-                        word, then ``OVF_CLR``                       frame, DROP, ``OVERFLOW`` set and cleared
+ring          48,631    load, read-back, an update in mid-row 10 of  read-back of every image, UPD from the copy
+                        a frame changing coefficients (``DR``        to the end of the frame, new coefficients from
+                        included), lane enables and width together,  row 11, new enables and width from the next
+                        row 10 with one pixel in three, a stall      frame, DROP, ``OVERFLOW`` set and cleared
+                        that drops one word, then ``OVF_CLR``
 reset_core    20,580    ``rst_n`` low for 4 cycles in the last row   words in flight optional, ``pix_sof`` on the
                         of a cell row, ``pix_sof`` on the first      first edge after the reset dropped, no word
                         edge after it, a frame with no update, an    until an update, an update requested during
@@ -57,18 +58,21 @@ reset_sweep   48,645    60 entries: ``rst_n``, both resets, and      a short fra
 backpressure  28,643    ``res_ready`` low over the last row of cell  8 words kept, the rest dropped, DROP on the
                         row 1, then high one cycle in 13 over the    next word written, ``res_data`` stable while
                         last row of cell row 2                       stalled, ``OVERFLOW`` in the status
-edges         39,289    three frames: ``ROW_WIDTH`` 2,047 with       width saturation, cells of 8k+1 and 8k+7
+edges         72,881    five frames: ``ROW_WIDTH`` 2,047 with        width saturation, cells of 8k+1 and 8k+7
                         lines of 1,290 and base 224; W = 41 with     widths, SHORT, base 0 and 224, offset clamps
                         base 0, lines of 48 and short rows; W =      at both ends, reads left of column 0,
                         207 with the base moving per row, gaps,      fractions +8, -8, +1/2 and -1/2, ties and
-                        blanking and a frame start without           both ends of the range
-                        ``pix_sol``
+                        blanking and a frame start without           both ends of the range, CLAMP clear where
+                        ``pix_sol``; W = 272 with base 0 and every   every row starts at offset 0 and where an
+                        row starting at offset 0; W = 960 with       offset is 31.0 exactly, CLAMP kept from the
+                        lane 0 only and the base stepping from 0     first row of a cell row alone
+                        to 1 at row 9
 random        26,987    two random configurations and scenes, gaps   bit-exact words of both frames
                         in ``pix_valid`` with junk data, blanking,
                         short stalls of ``res_ready``
 ============  ========  ===========================================  ==============================================
 
-All runs together take 401,516 ``clk`` cycles.
+All runs together take 435,255 ``clk`` cycles.
 
 Case files
 ----------

@@ -138,7 +138,7 @@ class Run:
             self.stim["sof"][first:last] = self.rng.random(count) < 0.05
             self.stim["sol"][first:last] = self.rng.random(count) < 0.05
 
-    def row(self, left, right, sof=False, sol=True, gap=0.0, junk=False):
+    def row(self, left, right, sof=False, sol=True, gap=0.0, junk=False, spacing=1):
         if self.now - self.last_row < 16:
             self.now = self.last_row + 16
         start = self.now
@@ -148,6 +148,8 @@ class Run:
                 if junk:
                     self.junk(self.now, self.now + 1)
                 self.now += 1
+            if c > 0:
+                self.now += spacing - 1
             k = self.now
             self.stim["valid"][k] = 1
             self.stim["left"][k] = l
@@ -459,8 +461,12 @@ def ring():
     # mid-frame update of coefficients, enables and width
     run.now = ready + 20
     left, right = plane_scene(run.rng, 24, 72, 30.0, 0.1, 0.001)
-    starts = run.frame(left, right)
-    run.update(starts[10] + 4)
+    # row 10 carries one pixel in three, so the multiplier's runs restart between pixels and
+    # row 11 must still take the DR copied in the middle of row 10
+    starts = []
+    for r in range(24):
+        starts.append(run.row(left[r], right[r], sof=(r == 0), spacing=3 if r == 10 else 1))
+    run.update(starts[10] + 60)
     run.idle(100)
 
     # next frame: new enables and width, stall over the last row of cell row 1
@@ -729,10 +735,32 @@ def half_scene(rng):
     return left, right
 
 
+def clean_config():
+    # base 0, every row starts inside [0, 1/16), h 4 reaches 31.0 exactly at row 7, column 263
+    config = Config(lane_en=0xF, row_width=272, b0=0, br=0)
+    for h in range(model.HYPOTHESES):
+        disparity = 1 + h * 29.5 / (model.HYPOTHESES - 1)
+        config.dc[h] = int(round(disparity / 263 * (1 << 18)))
+    config.dr[4], config.dc[4] = 120, 30848
+    config.check()
+    return config
+
+
+def crossing_config():
+    # base 0 up to row 8 and 1 from row 9, so h 0 at 31.5 clamps in row 8 alone of cell row 1
+    config = Config(lane_en=0x1, row_width=960, b0=0, br=120)
+    for h in range(model.HYP_PER_LANE):
+        config.d0[h] = int(round((31.5 if h == 0 else 2 + 4 * h) * 64))
+    config.check()
+    return config
+
+
 def edges():
     run = Run("edges", 10)
     wide = edge_config()
     narrow = half_config()
+    clean = clean_config()
+    crossing = crossing_config()
     # the plane sits past the top of the window, so the clamp there depends on every row's base
     odd = plane_config(31.8, 700 / 1024, 0.0, 0.6, 31.0, 31.8, 207, 0xF)
     odd.b0, odd.br = 0, 700
@@ -761,13 +789,32 @@ def edges():
     run.now = copied + 40
     left, right = plane_scene(run.rng, 16, 207, 31.8, 700 / 1024, 0.0)
     left[9], right[9] = left[9][:150], right[9][:150]
+    loaded = run.load(clean, copied + 120)
     run.frame(left, right, gap=0.2, blank=(0, 20), junk=True, sol_at_sof=False)
+    run.now = max(run.now + 60, loaded + 10)
+
+    # CLAMP clear in cells (0, 0) and (0, 32), offset 31.0 exactly in the latter
+    copied = run.update(run.now)
+    loaded = run.load(crossing, copied + 120)
+    run.now = copied + 40
+    left, right = plane_scene(run.rng, 8, 272, 0.0, 0.0, 0.06)
+    run.frame(left, right)
+    run.now = max(run.now + 60, loaded + 10)
+
+    # CLAMP of cell row 1 from its first row alone
+    copied = run.update(run.now)
+    run.now = copied + 40
+    left, right = plane_scene(run.rng, 16, 960, 20.0, 0.0, 0.0)
+    run.frame(left, right)
     run.finish()
     run.meta[1:5] = [32, 0, 0, 0]
 
     words = [w.fields for w in run.words]
-    first, second, third = words[:160], words[160:173], words[173:]
-    assert len(first) == 160 and len(third) == 50
+    first, second, third = words[:160], words[160:173], words[173:223]
+    fourth, fifth = words[223:257], words[257:]
+    assert len(first) == 160 and len(third) == 50 and len(fourth) == 34 and len(fifth) == 240
+    assert not fourth[0]["clamp"] and not fourth[32]["clamp"] and fourth[33]["clamp"]
+    assert all(f["clamp"] for f in fifth[120 + 4:])
     assert [f["ccol"] for f in second] == [0, 1, 2, 3, 4] * 2 + [0, 1, 2]
     # POS 72 is h* 4 with +8 (h4 and h5 tie), POS 136 is h* 9 with -8
     assert any(f["pos"] == 72 and not f["end"] and f["minsad"] == 0 for f in first)
