@@ -20,7 +20,11 @@ foreach net [tie_nets] {
 }
 split_tie_nets 8
 
-stitch_scan_chains $scan_chains $scan_max_length $sync_pattern
+if {[info exists scan_partition]} {
+    stitch_partition_chains $scan_partition $scan_max_length
+} else {
+    stitch_scan_chains $scan_chains $scan_max_length $sync_pattern
+}
 global_connect
 check_constrained
 check_supplies 0

@@ -37,8 +37,9 @@ proc report_cells {file label} {
 }
 
 proc report_timing_summary {file} {
-    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $file
-    report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
+    report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 3 > $file
+    report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end >> $file
+    report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 3 >> $file
     report_wns > $file.wns
     report_tns >> $file.wns
     report_worst_slack -max >> $file.wns

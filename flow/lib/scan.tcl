@@ -53,38 +53,83 @@ proc insert_scan {} {
     puts "scan: $flops scan flops on scan_en, $gates clock gates on test_mode"
 }
 
-# chains by location: equal bands from west to east, each a snake over columns that starts and ends at the north
+# a snake over 30 um columns, west to east, that starts and ends at the north
+proc snake_order {insts} {
+    set column_width [expr {int(30.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set west [tcl::mathfunc::min {*}[lmap inst $insts {lindex [$inst getLocation] 0}]]
+    set columns {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        dict lappend columns [expr {($x - $west) / $column_width}] [list $y $inst]
+    }
+    set order {}
+    set upward 1
+    foreach column [lsort -integer [dict keys $columns]] {
+        set upward [expr {!$upward}]
+        set sorted [lsort -integer -index 0 [dict get $columns $column]]
+        if {!$upward} {
+            set sorted [lreverse $sorted]
+        }
+        lappend order {*}[lmap entry $sorted {lindex $entry 1}]
+    }
+    return $order
+}
+
+# equal shares of the flops in west to east order
+proc split_by_x {insts parts} {
+    set sorted [lsort -integer -index 0 [lmap inst $insts {list [lindex [$inst getLocation] 0] $inst}]]
+    set size [expr {([llength $sorted] + $parts - 1) / $parts}]
+    set shares {}
+    for {set part 0} {$part < $parts} {incr part} {
+        lappend shares [lmap entry [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {lindex $entry 1}]
+    }
+    return $shares
+}
+
+# each flop's scan input from the net before it; returns the last flop's output net
+proc link_chain {net insts} {
+    foreach inst $insts {
+        move_iterm [$inst findITerm SCD] $net
+        set q [$inst findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+            set q_net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+            $q connect $q_net
+        }
+        set net [$q getNet]
+    }
+    return $net
+}
+
+# a latch open while the launching clock is low, so that the next segment sees the data half a cycle later
+proc add_lockup {name net launcher} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    lassign [$launcher getLocation] x y
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_reset_b]
+    set q_net [odb::dbNet_create $block ${name}_q]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm D] connect $net
+    [$latch findITerm GATE_N] connect [[$launcher findITerm CLK] getNet]
+    [$latch findITerm Q] connect $q_net
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    return $q_net
+}
+
+# block chains by location: equal bands from west to east, each a snake
 proc stitch_scan_chains {chains max_length sync_pattern} {
     set block [ord::get_db_block]
-    set flops {}
-    foreach inst [scan_flops] {
-        lassign [$inst getLocation] x y
-        lappend flops [list $x $y $inst]
-    }
-    set flops [lsort -integer -index 0 $flops]
-    set total [llength $flops]
-    set per_chain [expr {($total + $chains - 1) / $chains}]
-    if {$per_chain > $max_length} {
-        error "$total flops need chains of $per_chain, over $max_length"
-    }
-    set column_width [expr {int(30.0 * [$block getDbUnitsPerMicron])}]
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-        set west [lindex $band 0 0]
-        set columns {}
-        foreach flop $band {
-            dict lappend columns [expr {([lindex $flop 0] - $west) / $column_width}] $flop
+    set chain 0
+    foreach band [split_by_x [scan_flops] $chains] {
+        if {[llength $band] > $max_length} {
+            error "scan chain $chain holds [llength $band] flops, over $max_length"
         }
-        set order {}
-        set upward 1
-        foreach column [lsort -integer [dict keys $columns]] {
-            set upward [expr {!$upward}]
-            set sorted [lsort -integer -index 1 [dict get $columns $column]]
-            if {!$upward} {
-                set sorted [lreverse $sorted]
-            }
-            lappend order {*}[lmap flop $sorted {lindex $flop 2}]
-        }
+        set order [snake_order $band]
 
         # the scan output is never taken from a synchronizer's first stage
         set last [expr {[llength $order] - 1}]
@@ -99,20 +144,92 @@ proc stitch_scan_chains {chains max_length sync_pattern} {
             set order [linsert [lreplace $order $index $index] end $tail]
         }
 
-        set previous [port_net "scan_in\[$chain\]"]
-        foreach inst $order {
-            move_iterm [$inst findITerm SCD] $previous
-            set q [$inst findITerm Q]
-            if {[$q getNet] eq "NULL"} {
-                set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-                $q connect $net
-            }
-            set previous [$q getNet]
-        }
+        set net [link_chain [port_net "scan_in\[$chain\]"] $order]
         set out [$block findBTerm "scan_out\[$chain\]"]
         $out disconnect
-        $out connect $previous
+        $out connect $net
         puts "scan chain $chain: [llength $order] flops"
+        incr chain
     }
     remove_dangling_ties
+}
+
+# top chains: each scan input feeds a segment of the top's ring_clk flops and one of its clk flops, both from the
+# region of the lane chain that follows, with a lockup latch wherever the clock changes
+proc stitch_partition_chains {partition max_length} {
+    set block [ord::get_db_block]
+    set lane_pins {}
+    foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $partition ? [list [$inst getName] $inst] : [continue]}
+    }]] {
+        set inst [lindex $inst 1]
+        foreach iterm [lsort -dictionary -index 0 [lmap iterm [$inst getITerms] {
+            expr {[string match {scan_in\[*\]} [[$iterm getMTerm] getName]] ? [list [[$iterm getMTerm] getName] $iterm] : [continue]}
+        }]] {
+            lappend lane_pins [lindex $iterm 1]
+        }
+    }
+    set chains [llength $lane_pins]
+
+    set domains {}
+    foreach inst [scan_flops] {
+        dict lappend domains [source_port [$inst findITerm CLK]] $inst
+    }
+    set segments {}
+    foreach clock [lsort [dict keys $domains]] {
+        dict set segments $clock [split_by_x [dict get $domains $clock] $chains]
+    }
+
+    set chain 0
+    foreach lane_pin $lane_pins {
+        set port [source_port $lane_pin]
+        if {![string match {scan_in\[*\]} $port]} {
+            error "[[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName] is not fed by a scan input"
+        }
+        set net [$lane_pin getNet]
+        $lane_pin disconnect
+        set length 0
+        set clocks {}
+        foreach clock [lsort [dict keys $segments]] {
+            set order [snake_order [lindex [dict get $segments $clock] $chain]]
+            if {![llength $order]} continue
+            set net [link_chain $net $order]
+            set net [add_lockup "scan_lockup_${chain}_$clock" $net [lindex $order end]]
+            incr length [llength $order]
+            lappend clocks $clock
+        }
+        if {$length > $max_length} {
+            error "scan chain $chain holds $length top flops, over $max_length"
+        }
+        $lane_pin connect $net
+        puts "scan chain $chain from $port: $length top flops on [join $clocks {, }], then [[$lane_pin getInst] getName]"
+        incr chain
+    }
+    remove_dangling_ties
+}
+
+# the port that drives a pin, traced back through buffers, inverters and clock gates
+proc source_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
 }

@@ -1,0 +1,48 @@
+source /opt/signoff/sdc.tcl
+
+# core clock at the test rate
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# register ring clock at the test rate
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.2 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# test_mode forces every clock gate on and bypasses the reset synchronizers, and scan_en selects the chains in shift
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# every port gets 20 ns of the test period outside, ring ports against the ring clock
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+set_input_delay {*}$core -max 20.0 [get_ports {rst_n pix_* res_ready scan_in*}]
+set_input_delay {*}$core -min 0.0 [get_ports {rst_n pix_* res_ready scan_in*}]
+set_output_delay {*}$core -max 20.0 [get_ports {res_valid res_data* scan_out*}]
+set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_data* scan_out*}]
+set_input_delay {*}$ring -max 20.0 [get_ports {ring_rst_n ring_en ring_upd ring_in}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_rst_n ring_en ring_upd ring_in}]
+set_output_delay {*}$ring -max 20.0 [get_ports ring_out]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
+
+# the two clocks come from separate tester channels, so the paths between them are bounded by one core period and
+# have no hold check
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
