@@ -59,15 +59,15 @@ lane-place: lane-global-place
 	$(call stage,pss_lane,3_place,3_place.odb,build/pss_lane/3_1_global_place.odb $(LANE_COMMON) constraints/pss_lane/func.sdc flow/detail_place.tcl,$(call openroad_stage,detail_place))
 
 lane-views: lane-place
-	$(call stage,pss_lane,views,pss_lane.lef,build/pss_lane/3_place.odb $(LANE_COMMON) constraints/pss_lane/func.sdc flow/views.tcl,$(views_stage))
+	$(call stage,pss_lane,views,views/pss_lane.lef,build/pss_lane/3_place.odb $(LANE_COMMON) constraints/pss_lane/func.sdc flow/views.tcl,$(views_stage))
 
 # top level, on the lane's abstract and timing views
 TOP_COMMON := $(LIB_TCL) flow/bogda_pss/setup.tcl
-LANE_VIEWS := build/pss_lane/pss_lane.lef build/pss_lane/pss_lane_slow.lib build/pss_lane/pss_lane_typ.lib build/pss_lane/pss_lane_fast.lib
+LANE_VIEWS := build/pss_lane/views/pss_lane.lef build/pss_lane/views/pss_lane_slow.lib build/pss_lane/views/pss_lane_typ.lib build/pss_lane/views/pss_lane_fast.lib
 
 .PHONY: top-synth top-floorplan top-global-place top-place
 top-synth: lane-views
-	$(call stage,bogda_pss,1_synth,1_synth.v,$(TOP_RTL) $(SYNTH_TCL) flow/bogda_pss/setup.tcl build/pss_lane/pss_lane_slow.lib,$(YOSYS) -c flow/synth.tcl)
+	$(call stage,bogda_pss,1_synth,1_synth.v,$(TOP_RTL) $(SYNTH_TCL) flow/bogda_pss/setup.tcl build/pss_lane/views/pss_lane_slow.lib,$(YOSYS) -c flow/synth.tcl)
 
 top-floorplan: top-synth
 	$(call stage,bogda_pss,2_floorplan,2_floorplan.odb,build/bogda_pss/1_synth.v $(LANE_VIEWS) $(TOP_COMMON) constraints/bogda_pss/func.sdc flow/floorplan.tcl flow/bogda_pss/floorplan.tcl,$(call openroad_stage,floorplan))

@@ -5,8 +5,8 @@ set sdc_dir constraints/bogda_pss
 set clock_period 7.142
 
 # the lane partition, hardened by its own flow
-set hardened(pss_lane) [dict create lef build/pss_lane/pss_lane.lef \
-    slow build/pss_lane/pss_lane_slow.lib typ build/pss_lane/pss_lane_typ.lib fast build/pss_lane/pss_lane_fast.lib]
+set hardened(pss_lane) [dict create lef build/pss_lane/views/pss_lane.lef \
+    slow build/pss_lane/views/pss_lane_slow.lib typ build/pss_lane/views/pss_lane_typ.lib fast build/pss_lane/views/pss_lane_fast.lib]
 
 # scan: each top chain ends in a lane chain of about 800 flops, which leaves the top segments 1,200 of 2,000
 set scan_partition pss_lane
