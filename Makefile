@@ -77,3 +77,5 @@ top-global-place: top-floorplan
 
 top-place: top-global-place
 	$(call stage,bogda_pss,3_place,3_place.odb,build/bogda_pss/3_1_global_place.odb $(LANE_VIEWS) $(TOP_COMMON) constraints/bogda_pss/func.sdc flow/detail_place.tcl,$(call openroad_stage,detail_place))
+
+include ci.mk
