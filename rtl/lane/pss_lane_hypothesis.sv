@@ -20,9 +20,11 @@ module pss_lane_hypothesis
   input  logic                    serial_done,
   input  logic                    serial_bit,
 
+  // window bus
+  input  logic                    win_valid,
+  input  logic                    win_sol,
+
   // captured pixel
-  input  logic                    valid1,
-  input  logic                    sol1,
   input  logic [WIN_BITS-1:0]     window1,
   input  logic [COUNT_BITS-1:0]   count1,
   input  logic                    valid2,
@@ -55,6 +57,22 @@ module pss_lane_hypothesis
       clamp_offset = {1'b0, offset[OFFSET_POINT+INDEX_BITS-1:OFFSET_POINT], offset[OFFSET_POINT-1:OFFSET_POINT-FRACTION_BITS]};
     end
   endfunction
+
+  // own copy of the capture stage's valid and row start
+  // Synthesis would merge identical flops inside one module, so the copy is kept here, where each
+  // datapath has its own. sol1 is read only with valid1, so it takes win_sol in every cycle.
+  logic valid1;
+  logic sol1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+      sol1 <= 1'b0;
+    end else begin
+      valid1 <= win_valid;
+      sol1 <= win_sol;
+    end
+  end
 
   // coefficient snapshot
   logic [COEF_BITS-1:0] d0_held;
