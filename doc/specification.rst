@@ -163,12 +163,14 @@ Coefficients are taken from the active configuration once per row and hold for
 the row. ``D0``, ``DC``, ``B0`` and ``BR`` are taken within three cycles after the
 row's first pixel is accepted. The product DR * r is formed during the previous
 row by a serial multiplier in each hypothesis datapath. Its runs repeat every 15
-cycles while the lane's clock runs, so ``DR`` is the value that was active between
-12 and 30 cycles before the row's first pixel. After a pause in the pixel stream
-long enough to stop the lane's clock (32 cycles), it is the value that was active
-at the end of the previous row. For row 0
-the product is 0 and needs no ``DR``. A copy within 30 cycles before a row start,
-or 3 cycles after it, may therefore mix old and new coefficients in that row.
+cycles while the lane's clock runs, that is while pixels are in flight and for 32
+cycles after the last one. The ``DR`` of a row is the value sampled by the last
+run that ended before the row's header. That is the value that was active 12 to 30
+cycles before the row's first pixel, or, after a pause that stopped the lane's
+clock, the value that was active when the clock stopped. For row 0 the product is
+0 and needs no ``DR``. A copy within 30 cycles before a row start or before the
+lane's clock stops, or 3 cycles after a row start, may therefore mix old and new
+coefficients in that row.
 Lane enables and row width are taken at the frame start, and a copy within 3
 cycles of a frame's ``pix_sof`` may mix them with the old window base, with UPD
 unspecified for that frame. An update therefore applies cleanly from the next row

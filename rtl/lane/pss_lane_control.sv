@@ -68,49 +68,29 @@ module pss_lane_control
 
   // serial run: load, one step per row index bit, two idle cycles, done
   // The idle cycles make the DR of the product that a row takes at least 12 cycles older
-  // than the row's first pixel at the pixel port.
+  // than the row's first pixel at the pixel port. Runs repeat for as long as the lane's clock
+  // runs, so that a DR copied during a pause within a row still reaches the next row. The
+  // top's root clock gate stops that clock 32 cycles after the last pixel.
   localparam int SERIAL_LAST = ROW_BITS + 3;
   localparam int SERIAL_COUNT_BITS = $clog2(SERIAL_LAST + 1);
 
   logic [SERIAL_COUNT_BITS-1:0] serial_count;
-  logic                         serial_run;
   logic                         serial_end;
-  logic                         serial_restart;
-  logic                         activity;
-  logic                         active_now;
-  logic                         active_before;
 
-  assign activity = hdr_valid || valid1;
-  assign serial_end = serial_run && (serial_count == SERIAL_COUNT_BITS'(SERIAL_LAST));
-  assign serial_restart = hdr_valid || serial_end;
+  assign serial_end = (serial_count == SERIAL_COUNT_BITS'(SERIAL_LAST));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       serial_count <= '0;
-    end else if (serial_restart) begin
+    end else if (hdr_valid || serial_end) begin
       serial_count <= '0;
-    end else if (serial_run) begin
+    end else begin
       serial_count <= serial_count + 1'b1;
     end
   end
 
-  // runs go on while a header or pixel came during this run or the one before
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      serial_run <= 1'b0;
-      active_now <= 1'b0;
-      active_before <= 1'b0;
-    end else if (serial_restart) begin
-      serial_run <= activity || active_now || active_before;
-      active_now <= 1'b0;
-      active_before <= activity || active_now;
-    end else if (activity) begin
-      active_now <= 1'b1;
-    end
-  end
-
-  assign serial_load = serial_run && (serial_count == '0);
-  assign serial_step = serial_run && (serial_count != '0) && (serial_count <= SERIAL_COUNT_BITS'(ROW_BITS));
+  assign serial_load = (serial_count == '0);
+  assign serial_step = (serial_count != '0) && (serial_count <= SERIAL_COUNT_BITS'(ROW_BITS));
   assign serial_done = serial_end && !hdr_valid;
 
   // row index bits, lowest first
