@@ -438,8 +438,8 @@ edge. The functions are those of the specification (Lane partition, Ports).
 Ports                                              Width     Dir  Reset value
 =================================================  ========  ===  ===========
 ``clk``, ``rst_n``, ``test_mode``, ``scan_en``     1         in
-``scan_in``                                        4         in
-``scan_out``                                       4         out  none
+``scan_in``                                        3         in
+``scan_out``                                       3         out  none
 ``hdr_valid``                                      1         in
 ``hdr_row``, ``hdr_base``                          11, 8     in
 ``coef_d0``, ``coef_dr``, ``coef_dc``              16 H      in

@@ -401,8 +401,8 @@ Port                   Width     Dir  Function
 ``rst_n``              1         in   synchronized core reset
 ``test_mode``          1         in   forces the lane's clock gates on
 ``scan_en``            1         in   scan shift
-``scan_in``            4         in   lane scan chains
-``scan_out``           4         out  lane scan chains
+``scan_in``            3         in   lane scan chains
+``scan_out``           3         out  lane scan chains
 ``hdr_valid``          1         in   row header: a row starts
 ``hdr_row``            11        in   row index r
 ``hdr_base``           8         in   window base B of the row
@@ -547,8 +547,20 @@ as 1.0% inside a lane and 0.6% in the top.
 Test
 ----
 
-Every flip-flop is a scan flop on one clock per chain. The lane has 4 chains of its
-own, declared as lane ports. At the top each lane chain is joined behind a top
-segment, with a lockup latch where a chain passes between the top and a lane, into
-16 chains of at most 2,000 flops. ``test_mode`` forces every clock gate on and
-bypasses the reset synchronizers. No chain ends on a synchronizer's first stage.
+Every flip-flop is a scan flop on one clock per chain. The lane has 3 chains of its
+own, declared as lane ports. The top has 16 chains, and chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. Twelve of them are a segment of the top's
+``clk`` flops followed by a lane chain, with a lockup latch where the chain passes
+from the top into the lane, and four hold the top's ``ring_clk`` flops. Each chain
+holds at most 2,000 flops.
+
+================================  =====================================================
+Top chain                         Content
+================================  =====================================================
+3k + j, k = 0 to 3, j = 0 to 2    ``clk`` flops of the top, lockup latch, chain j of
+                                  lane k
+12 to 15                          ``ring_clk`` flops of the top
+================================  =====================================================
+
+``test_mode`` forces every clock gate on and bypasses the reset synchronizers. No
+chain ends on a synchronizer's first stage.

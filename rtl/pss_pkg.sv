@@ -4,7 +4,7 @@ package pss_pkg;
   localparam int LANES = 4;
   localparam int HYP_PER_LANE = 8;
   localparam int HYPOTHESES = LANES * HYP_PER_LANE;
-  localparam int LANE_CHAINS = 4;
+  localparam int LANE_CHAINS = 3;
   localparam int TOP_CHAINS = 16;
 
   // lane port timing in clk cycles

@@ -27,7 +27,9 @@ module bogda_pss
   // test
   input  logic                     test_mode,
   input  logic                     scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TOP_CHAINS-1:0]    scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [TOP_CHAINS-1:0]    scan_out
 );
 
@@ -316,7 +318,7 @@ module bogda_pss
     .lane_count  (lane_win_count[3])
   );
 
-  // lanes
+  // lanes, chains 3k to 3k+2 through lane k
   pss_lane u_lane0 (
     .clk        (lane_clk[0]),
     .rst_n      (lane_rst_n[0]),
@@ -440,6 +442,9 @@ module bogda_pss
     .bist_clear (bist_clear),
     .bist_fail  (lane_bist_fail[2*3+:2])
   );
+
+  // ring_clk chains, stitched after synthesis
+  assign scan_out[TOP_CHAINS-1:LANES*LANE_CHAINS] = '0;
 
   // cell tags ride beside the lanes
   pss_cell_tags u_cell_tags (
