@@ -13,6 +13,7 @@ set_dont_use $dont_use_cells
 foreach net [tie_nets] {
     $net setDoNotTouch 1
 }
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 foreach net [tie_nets] {
@@ -21,7 +22,7 @@ foreach net [tie_nets] {
 split_tie_nets 8
 
 if {[info exists scan_partition]} {
-    stitch_partition_chains $scan_partition $scan_max_length
+    stitch_partition_chains $scan_partition $scan_max_length $sync_pattern
 } else {
     stitch_scan_chains $scan_chains $scan_max_length $sync_pattern
 }

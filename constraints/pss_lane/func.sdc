@@ -25,8 +25,9 @@ set_load 0.010 [all_outputs]
 # every lane port has a band register at its far end, which takes 4.4 ns of the period
 set band [at_mean_arrival clk]
 
-# reset
-set_input_delay {*}$band -max 4.4 [get_ports rst_n]
+# reset: rst_n comes from the reset synchronizer in the band right above the lane, whose short flight leaves the
+# lane's recovery paths 2.5 ns of the period
+set_input_delay {*}$band -max 2.5 [get_ports rst_n]
 set_input_delay {*}$band -min 0.0 [get_ports rst_n]
 
 # row header and window bus

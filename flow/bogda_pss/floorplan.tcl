@@ -3,16 +3,20 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
 
-# outline: four lanes in a row along the south side with 20 um channels, and the band above them
+# outline: four lanes in a row along the south side with 20 um channels, and the band above them in the rest of
+# a 6:1 strip, which the lane's height was chosen for
 set lane [[ord::get_db] findMaster pss_lane]
 set lane_width [expr {[$lane getWidth] / double($dbu)}]
 set lane_height [expr {[$lane getHeight] / double($dbu)}]
 set channel [expr {42 * $site_width}]
 set core_margin [expr {20 * $site_width}]
 set core_south [expr {2 * $row_height}]
-set die_height [expr {259 * $row_height}]
-set core_north [expr {$die_height - 2 * $row_height}]
 set die_width [expr {2 * $core_margin + 4 * $lane_width + 3 * $channel}]
+set die_height [expr {round($die_width / 6 / $row_height) * $row_height}]
+set core_north [expr {$die_height - 2 * $row_height}]
+if {$core_north - $core_south - $lane_height < 230.0} {
+    error "band of [expr {$core_north - $core_south - $lane_height}] um, the busiest cut needs 230 um"
+}
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_south [expr {$die_width - $core_margin}] $core_north]

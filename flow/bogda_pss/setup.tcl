@@ -8,9 +8,10 @@ set clock_period 7.142
 set hardened(pss_lane) [dict create lef build/pss_lane/views/pss_lane.lef \
     slow build/pss_lane/views/pss_lane_slow.lib typ build/pss_lane/views/pss_lane_typ.lib fast build/pss_lane/views/pss_lane_fast.lib]
 
-# scan: each top chain ends in a lane chain of about 800 flops, which leaves the top segments 1,200 of 2,000
+# scan: a top segment ahead of a lane chain of about 1,050 flops leaves 950 of 2,000
 set scan_partition pss_lane
-set scan_max_length 1200
+set scan_max_length 900
+set sync_pattern {*sync*}
 
 # placement
 set place_density 0.60

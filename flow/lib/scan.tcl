@@ -121,28 +121,35 @@ proc add_lockup {name net launcher} {
     return $q_net
 }
 
+# the scan output is never taken from a synchronizer's first stage, so a chain ends on the last other flop
+proc last_not_synchronizer {order sync_pattern} {
+    set last [expr {[llength $order] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![string match $sync_pattern [[lindex $order $index] getName]]} break
+    }
+    if {$index < 0} {
+        error "a scan chain holds only synchronizer flops"
+    }
+    if {$index != $last} {
+        set tail [lindex $order $index]
+        set order [linsert [lreplace $order $index $index] end $tail]
+    }
+    return $order
+}
+
 # block chains by location: equal bands from west to east, each a snake
 proc stitch_scan_chains {chains max_length sync_pattern} {
     set block [ord::get_db_block]
+    set ports [llength [lmap bterm [$block getBTerms] {expr {[string match {scan_in\[*\]} [$bterm getName]] ? 1 : [continue]}}]]
+    if {$ports != $chains} {
+        error "the block has $ports scan inputs for $chains chains"
+    }
     set chain 0
     foreach band [split_by_x [scan_flops] $chains] {
         if {[llength $band] > $max_length} {
             error "scan chain $chain holds [llength $band] flops, over $max_length"
         }
-        set order [snake_order $band]
-
-        # the scan output is never taken from a synchronizer's first stage
-        set last [expr {[llength $order] - 1}]
-        for {set index $last} {$index >= 0} {incr index -1} {
-            if {![string match $sync_pattern [[lindex $order $index] getName]]} break
-        }
-        if {$index < 0} {
-            error "scan chain $chain holds only synchronizer flops"
-        }
-        if {$index != $last} {
-            set tail [lindex $order $index]
-            set order [linsert [lreplace $order $index $index] end $tail]
-        }
+        set order [last_not_synchronizer [snake_order $band] $sync_pattern]
 
         set net [link_chain [port_net "scan_in\[$chain\]"] $order]
         set out [$block findBTerm "scan_out\[$chain\]"]
@@ -154,9 +161,10 @@ proc stitch_scan_chains {chains max_length sync_pattern} {
     remove_dangling_ties
 }
 
-# top chains: each scan input feeds a segment of the top's ring_clk flops and one of its clk flops, both from the
-# region of the lane chain that follows, with a lockup latch wherever the clock changes
-proc stitch_partition_chains {partition max_length} {
+# Top chains. A scan input that feeds a lane chain carries a segment of the top's clk flops from above that lane, a
+# lockup latch and then the lane chain. The other scan inputs each carry a segment of the ring_clk flops to their
+# scan output. Segments are shares of their clock's flops from west to east.
+proc stitch_partition_chains {partition max_length sync_pattern} {
     set block [ord::get_db_block]
     set lane_pins {}
     foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
@@ -169,41 +177,52 @@ proc stitch_partition_chains {partition max_length} {
             lappend lane_pins [lindex $iterm 1]
         }
     }
-    set chains [llength $lane_pins]
+    set lane_ports [lmap iterm $lane_pins {source_port $iterm}]
+    set free_ports {}
+    foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+        if {[string match {scan_in\[*\]} $bterm] && $bterm ni $lane_ports} {
+            lappend free_ports $bterm
+        }
+    }
 
     set domains {}
     foreach inst [scan_flops] {
         dict lappend domains [source_port [$inst findITerm CLK]] $inst
     }
-    set segments {}
-    foreach clock [lsort [dict keys $domains]] {
-        dict set segments $clock [split_by_x [dict get $domains $clock] $chains]
+    if {[lsort [dict keys $domains]] ne {clk ring_clk}} {
+        error "top flops are clocked from [lsort [dict keys $domains]], clk and ring_clk expected"
     }
+    set core_segments [split_by_x [dict get $domains clk] [llength $lane_pins]]
+    set ring_segments [split_by_x [dict get $domains ring_clk] [llength $free_ports]]
 
     set chain 0
-    foreach lane_pin $lane_pins {
-        set port [source_port $lane_pin]
+    foreach lane_pin $lane_pins port $lane_ports segment $core_segments {
         if {![string match {scan_in\[*\]} $port]} {
             error "[[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName] is not fed by a scan input"
         }
+        if {[llength $segment] > $max_length} {
+            error "scan chain from $port holds [llength $segment] top flops, over $max_length"
+        }
         set net [$lane_pin getNet]
         $lane_pin disconnect
-        set length 0
-        set clocks {}
-        foreach clock [lsort [dict keys $segments]] {
-            set order [snake_order [lindex [dict get $segments $clock] $chain]]
-            if {![llength $order]} continue
-            set net [link_chain $net $order]
-            set net [add_lockup "scan_lockup_${chain}_$clock" $net [lindex $order end]]
-            incr length [llength $order]
-            lappend clocks $clock
-        }
-        if {$length > $max_length} {
-            error "scan chain $chain holds $length top flops, over $max_length"
-        }
+        set order [snake_order $segment]
+        set net [link_chain $net $order]
+        set net [add_lockup "scan_lockup_$chain" $net [lindex $order end]]
         $lane_pin connect $net
-        puts "scan chain $chain from $port: $length top flops on [join $clocks {, }], then [[$lane_pin getInst] getName]"
+        puts "scan chain from $port: [llength $order] clk flops, then [[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName]"
         incr chain
+    }
+
+    foreach port $free_ports segment $ring_segments {
+        if {[llength $segment] > $max_length} {
+            error "scan chain from $port holds [llength $segment] top flops, over $max_length"
+        }
+        set order [last_not_synchronizer [snake_order $segment] $sync_pattern]
+        set net [link_chain [port_net $port] $order]
+        set out [$block findBTerm [string map {scan_in scan_out} $port]]
+        $out disconnect
+        $out connect $net
+        puts "scan chain from $port: [llength $order] ring_clk flops"
     }
     remove_dangling_ties
 }

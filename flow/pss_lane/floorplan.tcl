@@ -2,16 +2,25 @@ set block [ord::get_db_block]
 set site_width 0.48
 set row_height 3.78
 
-# outline: the strip sets the height, and the width gives 52% of the core to cells and SRAMs after routing,
-# with the cells grown by 18% through placement, tree and repair
-set die_height [expr {172 * $row_height}]
-set core_south $row_height
-set core_north [expr {$die_height - 2 * $row_height}]
-set core_margin [expr {10 * $site_width}]
+# outline: the core holds the cells, grown by 22% through placement, tree and repair, and the SRAMs at 52%
+# after routing, so its area A is fixed. Its height h makes the top a 6:1 strip: four lanes of width A / h + 9.6
+# in a row with three channels of 20.16 and core margins of 9.6 give 4 A / h + 117.12, and the lane with its own
+# margins of 11.34, a band of 290 and the top's margins of 15.12 give h + 316.46, so that
+# 6 h^2 + (6 * 316.46 - 117.12) h - 4 A = 0
 set stats [cell_statistics]
-set routed_area [expr {1.18 * [dict get $stats area] + [dict get $stats macro_area]}]
-set core_width [expr {$routed_area / 0.52 / ($core_north - $core_south)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set routed_area [expr {1.22 * [dict get $stats area] + [dict get $stats macro_area]}]
+set core_area [expr {$routed_area / 0.52}]
+set band_height 290.0
+set fixed_height [expr {11.34 + $band_height + 15.12}]
+set fixed_width 117.12
+set linear [expr {6 * $fixed_height - $fixed_width}]
+set core_height [expr {(sqrt($linear * $linear + 96 * $core_area) - $linear) / 12}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_margin [expr {10 * $site_width}]
+set core_south $row_height
+set core_north [expr {$core_south + $core_height}]
+set die_height [expr {$core_north + 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
