@@ -517,9 +517,9 @@ outputs an output delay of 4.4 ns, counted from the lane's mean clock arrival.
 Floorplan
 ---------
 
-The die is a 6:1 strip, about 5,870 x 980 um. The four lanes stand in one row along
-the south side, in orientation R0, with 20 um channels between them. The top's
-logic fills a band about 290 um tall along the north side.
+The die is a 6:1 strip, about 6,500 x 1,090 um. The four lanes stand in one row
+along the south side, in orientation R0, with 20 um channels between them. The
+top's logic fills a band about 290 um tall along the north side.
 
 Band height. The busiest cut of the band lies beside the window and select units
 at the middle. About 680 wires cross it: one arm of the window bus (about 340),
@@ -528,7 +528,18 @@ two lanes' sums (2 x 137 = 274), and the pixel or result feed and the ring (abou
 at least 230 um. The band is 290 um, so that the repeaters and the window unit's
 logic also fit, and no SRAM stands in that cut.
 
-Lane. The lane is about 1,445 x 650 um. The two SRAMs form a stack against the
+Lane size. The plan's lane of 1,445 x 650 um assumed 17,000 placed cells. The
+first synthesis at 8 hypotheses gave 20,632 cells without ABC's buffers, 319,700
+um2, and the two SRAMs take 186,400 um2. Placement, the clock tree and repair grew
+the cell area by 40% in the first routed lane (447,100 um2). The lane core is sized
+for 52% after routing with a growth factor of 1.22, A = (1.22 x 319,700 + 186,400)
+/ 0.52, about 1,108,000 um2 at the first synthesis. Its height h then makes the top
+a 6:1 strip: with four lanes of width A/h in a row, three channels of 20 um and the
+margins, the die is 4A/h + 117 um wide and h + 316 um tall, which gives h of about
+763 um and a lane of about 1,602 x 775 um. The flow derives both from the
+synthesized area at every run.
+
+Lane. The two SRAMs form a stack against the
 south edge, SRAM 0 below in MX and SRAM 1 above it in R0, so that their pin edges
 face each other across a channel of at least 50 um. The channel holds the SRAM
 wrappers, the read-modify-write registers and the BIST collars. The window capture
