@@ -529,15 +529,15 @@ at least 230 um. The band is 290 um, so that the repeaters and the window unit's
 logic also fit, and no SRAM stands in that cut.
 
 Lane size. The plan's lane of 1,445 x 650 um assumed 17,000 placed cells. The
-first synthesis at 8 hypotheses gave 20,632 cells without ABC's buffers, 319,700
-um2, and the two SRAMs take 186,400 um2. Placement, the clock tree and repair grew
-the cell area by 40% in the first routed lane (447,100 um2). The lane core is sized
-for 52% after routing with a growth factor of 1.22, A = (1.22 x 319,700 + 186,400)
-/ 0.52, about 1,108,000 um2 at the first synthesis. Its height h then makes the top
-a 6:1 strip: with four lanes of width A/h in a row, three channels of 20 um and the
-margins, the die is 4A/h + 117 um wide and h + 316 um tall, which gives h of about
-763 um and a lane of about 1,602 x 775 um. The flow derives both from the
-synthesized area at every run.
+first synthesis at 8 hypotheses gave 20,632 cells without ABC's buffers, and
+365,400 um2 of cells once the flops are scan flops with their tie cells. The two
+SRAMs take 186,400 um2. Placement, the clock tree and repair grow the cell area by
+about 22% (447,100 um2 in the first routed lane), so the lane core is sized as
+A = (1.22 x 365,400 + 186,400) / 0.52, about 1,215,700 um2, for 52% after routing.
+Its height h then makes the top a 6:1 strip. With four lanes of width A/h in a
+row, three channels of 20 um and the margins, the die is 4A/h + 117 um wide and
+h + 316 um tall, which gives h of about 764 um and a lane of about 1,602 x 775 um.
+The flow derives both from the synthesized area at every run.
 
 Lane. The two SRAMs form a stack against the
 south edge, SRAM 0 below in MX and SRAM 1 above it in R0, so that their pin edges
