@@ -5,7 +5,15 @@ SHELL := /bin/bash
 
 export NUM_THREADS
 
-LIB_TCL := $(sort $(wildcard flow/lib/*.tcl))
+# pictures are drawn without a display
+export QT_QPA_PLATFORM := offscreen
+
+LIB_TCL := flow/lib/common.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/scan.tcl flow/lib/ties.tcl
+CLOCK_TCL := flow/lib/clock.tcl flow/cts.tcl
+ROUTE_TCL := flow/lib/route.tcl
+FINAL_TCL := flow/lib/parasitics.tcl flow/lib/eco.tcl flow/extract.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_TCL := flow/lib/common.tcl flow/lib/platform.tcl flow/synth.tcl
 LANE_RTL := $(wildcard rtl/pss_pkg.sv) $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(wildcard rtl/pss_pkg.sv) $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -35,12 +43,26 @@ openroad_stage = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/$(1).tc
 # one corner a session, or the fast view takes the slow corner's clock-to-output
 views_stage = bash -c 'for corner in slow typ fast; do CORNER=$$corner $(call openroad_stage,views) || exit 1; done'
 
-.PHONY: synth floorplan global-place place views
+# routed timing in every mode at the slow and the fast corner, one session each
+timing_stage = bash -c 'for mode in func capture shift; do for corner in slow fast; do MODE=$$mode CORNER=$$corner $(call openroad_stage,timing) || exit 1; done; done'
+
+# $(call stream_stage,design,gds files of the cells and macros)
+stream_stage = $(PYTHON_EXE) flow/stream.py --design $(1) --def build/$(1)/6_final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	--map $(PLATFORM_DIR)/sg13g2.map --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(3) \
+	--gds $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(2) --allow-empty '$(SRAM_EMPTY)' --out build/$(1)/6_final.gds
+# the SRAM layouts hold empty placeholder cells
+SRAM_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: synth floorplan global-place place cts route final views layout
 synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
 global-place: lane-global-place top-global-place
 place: lane-place top-place
+cts: lane-cts
+route: lane-route
+final: lane-final
 views: lane-views
+layout: lane-final
 
 # lane partition
 LANE_COMMON := $(LIB_TCL) flow/pss_lane/setup.tcl
@@ -58,8 +80,26 @@ lane-global-place: lane-floorplan
 lane-place: lane-global-place
 	$(call stage,pss_lane,3_place,3_place.odb,build/pss_lane/3_1_global_place.odb $(LANE_COMMON) constraints/pss_lane/func.sdc flow/detail_place.tcl,$(call openroad_stage,detail_place))
 
-lane-views: lane-place
-	$(call stage,pss_lane,views,views/pss_lane.lef,build/pss_lane/3_place.odb $(LANE_COMMON) constraints/pss_lane/func.sdc flow/views.tcl,$(views_stage))
+LANE_SDC := constraints/pss_lane/func.sdc constraints/pss_lane/capture.sdc constraints/pss_lane/shift.sdc
+LANE_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: lane-cts lane-route lane-final lane-timing
+lane-cts: lane-place
+	$(call stage,pss_lane,4_cts,4_cts.odb,build/pss_lane/3_place.odb $(LANE_COMMON) $(CLOCK_TCL) flow/pss_lane/clock.tcl constraints/pss_lane/func.sdc,$(call openroad_stage,cts))
+
+lane-route: lane-cts
+	$(call stage,pss_lane,5_1_global_route,5_1_global_route.odb,build/pss_lane/4_cts.odb $(LANE_COMMON) $(ROUTE_TCL) constraints/pss_lane/func.sdc flow/global_route.tcl,$(call openroad_stage,global_route))
+	$(call stage,pss_lane,5_route,5_route.odb,build/pss_lane/5_1_global_route.odb $(LANE_COMMON) $(ROUTE_TCL) flow/detail_route.tcl,$(call openroad_stage,detail_route))
+
+# the ECO stage mends what timing on the extracted layout still misses, and writes the final database
+lane-final: lane-route
+	$(call stage,pss_lane,6_final,6_final.odb,build/pss_lane/5_route.odb $(LANE_COMMON) $(ROUTE_TCL) $(FINAL_TCL) constraints/pss_lane/func.sdc flow/pss_lane/eco.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/pss_lane/eco.tcl)
+	$(call stage,pss_lane,6_report,6_final.def,build/pss_lane/6_final.odb $(LANE_COMMON) $(FINAL_TCL) flow/final.tcl,$(call openroad_stage,final))
+	$(call stage,pss_lane,6_timing,reports/timing_shift_fast.txt,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) $(LANE_SDC) flow/timing.tcl,$(timing_stage))
+	$(call stage,pss_lane,6_gds,6_final.gds,build/pss_lane/6_final.def flow/stream.py,$(call stream_stage,pss_lane,$(KIT_DIR)/sg13g2_sram/gds/$(LANE_SRAM).gds,$(KIT_DIR)/sg13g2_sram/lef/$(LANE_SRAM).lef))
+
+lane-views: lane-final
+	$(call stage,pss_lane,views,views/pss_lane.lef,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) constraints/pss_lane/func.sdc flow/views.tcl,$(views_stage))
 
 # top level, on the lane's abstract and timing views
 TOP_COMMON := $(LIB_TCL) flow/bogda_pss/setup.tcl

@@ -1,17 +1,23 @@
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
+source flow/lib/parasitics.tcl
 set_thread_count $num_threads
 set corner $::env(CORNER)
 file mkdir $out/views
 
 load_stage $views_stage $corner
+read_parasitics $out/$views_stage $corner
+
+# The input drive is left to the level above. write_timing_model would count the driving cell of the clock port
+# into every arc, so the constraints are read without set_driving_cell.
+rename set_driving_cell ""
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 
-# the views cover every mode, and leave the input drive to the level above
+# the views cover every mode
 unset_case_analysis [get_ports {test_mode scan_en}]
-set_drive 0 [all_inputs]
 
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$design.lef

@@ -45,3 +45,9 @@ proc report_timing_summary {file} {
     report_worst_slack -max >> $file.wns
     report_worst_slack -min >> $file.wns
 }
+
+# microns a pixel for a picture about 2,000 pixels wide
+proc layout_resolution {} {
+    set die [[ord::get_db_block] getDieArea]
+    return [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / 2000.0}]
+}

@@ -5,7 +5,7 @@ set sdc_dir constraints/pss_lane
 set clock_period 7.142
 
 # scan
-set scan_chains 4
+set scan_chains 3
 set scan_max_length 2000
 set sync_pattern {*sync*}
 
@@ -13,4 +13,7 @@ set sync_pattern {*sync*}
 set place_density 0.60
 
 # hand-off views for the top
-set views_stage 3_place
+set views_stage 6_final
+
+# clock tree and repair
+set hold_margin 0.03

@@ -1,0 +1,30 @@
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/route.tcl
+source flow/lib/parasitics.tcl
+source flow/lib/eco.tcl
+set_thread_count $num_threads
+
+load_stage 5_route {slow fast}
+extract_saved 5_route
+read_parasitics $out/5_route {slow fast}
+set ::clock_tree_built 1
+read_constraints $sdc_dir/func.sdc
+unset_case_analysis [get_ports scan_en]
+report_timing_summary $out/reports/eco_before.txt
+
+# rounds of repair while the extracted layout misses setup or hold, since the wires that the channel's mouths
+# lengthen are seen only once they are routed
+for {set round 1} {$round <= 2 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0)} {incr round} {
+    repair_routed $hold_margin $out/reports/eco_drc.rpt
+    save_stage eco_$round
+    extract_saved eco_$round
+    read_parasitics $out/eco_$round {slow fast}
+    report_timing_summary $out/reports/eco_round_$round.txt
+}
+check_supplies 1
+report_cells $out/reports/cells.txt "final"
+report_design_area
+
+save_stage 6_final
