@@ -53,7 +53,7 @@ stream_stage = $(PYTHON_EXE) flow/stream.py --design $(1) --def build/$(1)/6_fin
 # the SRAM layouts hold empty placeholder cells
 SRAM_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: synth floorplan global-place place cts route final views layout
+.PHONY: synth floorplan global-place place cts route final views layout handoff
 synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
 global-place: lane-global-place top-global-place
@@ -63,6 +63,13 @@ route: lane-route
 final: lane-final
 views: lane-views
 layout: lane-final
+
+# views for chip integration, copied from the build
+handoff: lane-views
+	mkdir -p build/handoff/pss_lane
+	cp build/pss_lane/6_final.gds build/pss_lane/6_final.v build/pss_lane/6_final_slow.spef build/pss_lane/6_final_typ.spef \
+	    build/pss_lane/6_final_fast.spef build/pss_lane/views/pss_lane.lef build/pss_lane/views/pss_lane_slow.lib \
+	    build/pss_lane/views/pss_lane_typ.lib build/pss_lane/views/pss_lane_fast.lib $(LANE_SDC) build/handoff/pss_lane
 
 # lane partition
 LANE_COMMON := $(LIB_TCL) flow/pss_lane/setup.tcl
