@@ -36,10 +36,10 @@ name = "shift"
 sdc = ["constraints/bogda_pss/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, and the inferred clock gates get their test enable from test_mode in the floorplan"
 
 # scan ports in func: scan_en is 0, so they only see the chain ends' functional flops
 [[timing.port]]

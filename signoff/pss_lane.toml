@@ -31,10 +31,18 @@ name = "shift"
 sdc = ["constraints/pss_lane/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, and the inferred clock gates get their test enable from test_mode in the floorplan"
+
+# the lane reset comes from a synchronizer in the band right above the lane pin
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 # lane port budgets: a register at each end of every crossing of the lane edge
 [[timing.port]]
