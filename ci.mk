@@ -14,10 +14,10 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-lane-function:
-	signoff run signoff/pss_lane.toml --only lock,design,bench,mutants -j 4 --out build/ci/lane_function
+	signoff run signoff/pss_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/lane_function
 
 ci-top-function:
-	signoff run signoff/bogda_pss.toml --only lock,design,bench,mutants -j 4 --out build/ci/top_function
+	signoff run signoff/bogda_pss.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_function
 
 # the flow stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply
 ci-lane-place:

@@ -287,9 +287,9 @@ set partition pss_lane
 set lane_lengths {}
 if {$block_name eq "pss_lane"} {
     set settings [flow_settings pss_lane {scan_chains scan_max_length}]
-    set expected_chains 4
-    result "scan settings" [expr {[dict get $settings scan_chains] == 4 && [dict get $settings scan_max_length] <= 2000}] \
-        "flow asks for [dict get $settings scan_chains] chains of at most [dict get $settings scan_max_length] flops, 4 of at most 2,000 allowed"
+    set expected_chains 3
+    result "scan settings" [expr {[dict get $settings scan_chains] == 3 && [dict get $settings scan_max_length] <= 2000}] \
+        "flow asks for [dict get $settings scan_chains] chains of at most [dict get $settings scan_max_length] flops, 3 of at most 2,000 allowed"
 } else {
     set settings [flow_settings bogda_pss {scan_max_length}]
     set lane_stage [dict get [flow_settings pss_lane {views_stage}] views_stage]

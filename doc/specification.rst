@@ -575,3 +575,11 @@ Top chain                         Content
 
 ``test_mode`` forces every clock gate on and bypasses the reset synchronizers. No
 chain ends on a synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e9d211e, after the changes that placement asked for
+(the lane's per-hypothesis valid and row-start registers, the serial multiplier's
+runs, three scan chains a lane). A later functional change is made as an ECO with
+its patch in eco/, so that make still rebuilds the frozen database.
