@@ -47,3 +47,46 @@ name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 2.9]
+
+# crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_ring.ack"]
+reason = "four-phase update handshake, a two-flop synchronizer each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_busy", "bist_done", "bist_status", "overflow"]
+reason = "status bits into the ring's capture, each through its own two-flop synchronizer; they change at most once per BIST or overflow and are read after it"
+
+# the ends of the four ring_clk scan chains drive scan_out[12] to scan_out[15], which func times against clk
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["scan_out", "u_ring.chain"]
+to = ["scan_out"]
+reason = "scan outputs carry chain data only in shift; in func and capture they are unused and bounded by the port budget"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.chain", "scan_out"]
+reason = "the chain is stationary by the host rule while the copy strobe, which follows the synchronized request, loads the active configuration"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "core reset into the reset synchronizers of the core and of each lane"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_clock_control.u_ring_reset.stable"]
+reason = "the synchronized ring reset clears the clk side of the handshake, whose input is 0 at its release"
+
+# test modes: test_mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["ring_rst_n", "rst_n"]
+reason = "in capture the reset synchronizers are bypassed by test_mode, so the resets are held static by the tester"
