@@ -58,11 +58,11 @@ synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
 global-place: lane-global-place top-global-place
 place: lane-place top-place
-cts: lane-cts
-route: lane-route
-final: lane-final
+cts: lane-cts top-cts
+route: lane-route top-route
+final: lane-final top-final
 views: lane-views
-layout: lane-final
+layout: lane-final top-final
 
 # views for chip integration, copied from the build
 handoff: lane-views
@@ -112,7 +112,7 @@ lane-views: lane-final
 TOP_COMMON := $(LIB_TCL) flow/bogda_pss/setup.tcl
 LANE_VIEWS := build/pss_lane/views/pss_lane.lef build/pss_lane/views/pss_lane_slow.lib build/pss_lane/views/pss_lane_typ.lib build/pss_lane/views/pss_lane_fast.lib
 
-.PHONY: top-synth top-floorplan top-global-place top-place
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-final
 top-synth: lane-views
 	$(call stage,bogda_pss,1_synth,1_synth.v,$(TOP_RTL) $(SYNTH_TCL) flow/bogda_pss/setup.tcl build/pss_lane/views/pss_lane_slow.lib,$(YOSYS) -c flow/synth.tcl)
 
@@ -126,3 +126,10 @@ top-place: top-global-place
 	$(call stage,bogda_pss,3_place,3_place.odb,build/bogda_pss/3_1_global_place.odb $(LANE_VIEWS) $(TOP_COMMON) constraints/bogda_pss/func.sdc flow/detail_place.tcl,$(call openroad_stage,detail_place))
 
 include ci.mk
+
+top-cts: top-place
+	$(call stage,bogda_pss,4_cts,4_cts.odb,build/bogda_pss/3_place.odb $(LANE_VIEWS) $(TOP_COMMON) $(CLOCK_TCL) flow/bogda_pss/clock.tcl constraints/bogda_pss/func.sdc,$(call openroad_stage,cts))
+
+top-route: top-cts
+	$(call stage,bogda_pss,5_1_global_route,5_1_global_route.odb,build/bogda_pss/4_cts.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) constraints/bogda_pss/func.sdc flow/global_route.tcl,$(call openroad_stage,global_route))
+	$(call stage,bogda_pss,5_route,5_route.odb,build/bogda_pss/5_1_global_route.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) flow/detail_route.tcl,$(call openroad_stage,detail_route))

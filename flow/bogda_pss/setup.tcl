@@ -15,3 +15,6 @@ set sync_pattern {*sync*}
 
 # placement
 set place_density 0.60
+
+# clock tree and repair
+set hold_margin 0.03
