@@ -133,7 +133,7 @@ top-cts: top-place
 	$(call stage,bogda_pss,4_cts,4_cts.odb,build/bogda_pss/3_place.odb $(LANE_VIEWS) $(TOP_COMMON) $(CLOCK_TCL) flow/bogda_pss/clock.tcl constraints/bogda_pss/func.sdc,$(call openroad_stage,cts))
 
 top-route: top-cts
-	$(call stage,bogda_pss,5_1_global_route,5_1_global_route.odb,build/bogda_pss/4_cts.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) constraints/bogda_pss/func.sdc flow/global_route.tcl,$(call openroad_stage,global_route))
+	$(call stage,bogda_pss,5_1_global_route,5_1_global_route.odb,build/bogda_pss/4_cts.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) constraints/bogda_pss/func.sdc flow/bogda_pss/global_route.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/global_route.tcl)
 	$(call stage,bogda_pss,5_route,5_route.odb,build/bogda_pss/5_1_global_route.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) flow/detail_route.tcl,$(call openroad_stage,detail_route))
 
 TOP_SDC := constraints/bogda_pss/func.sdc constraints/bogda_pss/capture.sdc constraints/bogda_pss/shift.sdc
