@@ -54,3 +54,14 @@ It missed:
 The electrical and clock misses come from nets that the flow keeps out of repair
 (the scan enable, the test enable and one gated clock branch). They are the next
 ECO's work, together with the three setup endpoints.
+
+Second sign-off run
+-------------------
+
+With ``test_mode`` held at 0 in the comparison and the reset input's budget of its
+own, ``signoff run signoff/pss_lane.toml --record`` on the same database (commit
+2e59605) passed 25 checks: lock, design, size, structure, bench, coverage,
+mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, routing,
+antenna, power, ir, drc, lvs, corners, parasitics, constrained, exceptions and
+sdc. Open are slack (-0.0869 ns), clocks (clock-pin slew) and electrical, as
+above. The figures are in runs/signoff.csv.
