@@ -10,30 +10,40 @@ at 140 MHz as a top level, `bogda_pss`, with four hardened instances of the lane
 partition `pss_lane` (8 hypotheses and two 256x64 SRAMs each) and a 256x16
 two-port SRAM delay line.
 
-The design is **not signed off**. The RTL, the reference model and the testbench
-are complete at full size, and the lane is placed. Routing, GDS and the sign-off
-runs of the layout are open (see Status).
+The design is **not signed off**. The RTL is frozen, the reference model and the
+testbench are complete at full size, and the lane is routed to GDS with sign-off
+passing DRC, LVS, IR drop, power, equivalence, gate simulation, coverage and
+mutants. The lane still misses setup by 0.087 ns and the electrical and clock-slew
+limits, and the top level is placed with its clock tree but not yet through
+sign-off (see Status).
+
+![Routed lane partition pss_lane, 1,602 x 775 um](doc/images/pss_lane_layout.png)
 
 ## Targets and results
 
-Figures are from commit `e6af61f` unless a row names another. Runs are listed in
-runs/runs.rst.
+Figures name their run; runs are listed in runs/runs.rst with a record of each.
+The lane's sign-off figures are from `signoff run signoff/pss_lane.toml` at commit
+2e59605 (runs/signoff.csv).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, hypotheses per cycle | 32 | 32.00 | signoff bench, workload | met (RTL) |
+| Throughput, hypotheses per cycle | 32 | 32 | signoff bench, workload | met (RTL) |
 | Latency, last pixel to result word | at most 24 cycles | 20 | signoff bench, workload | met (RTL) |
-| Lane cells (plan) | about 17,000 placed | 20,051 synthesized, 24,320 placed | lane-place | over the estimate |
-| Lane placed timing, slow corner | WNS no worse than -0.36 ns | -0.07 ns | lane-place | met |
-| Core clock | 140 MHz | | | open: not routed |
-| Insertion delay | at most 4.6 ns | | | open: no clock tree yet |
-| Lane utilization | 52% after routing | 49.5% at placement | lane-place | open: not routed |
-| Channels between lanes | at most 25 um | 20 um planned | | open: top not placed |
-| Clock gating | at least 92% of flops | | | open |
-| Idle power | at most 15% of full load, no SRAM enabled | | | open |
-| Partial load power | at most 65% of full load | | | open |
-| Static IR drop | 1.0% lane, 0.6% top | | | open |
-| BIST on all nine macros | pass in final-netlist simulation | passes in RTL simulation | signoff bench, bist | open: no final netlist |
+| Lane cells (plan) | about 17,000 placed | 20,632 synthesized, 26,745 placed | lane sign-off 2 | over the estimate |
+| Lane setup, slow corner, 140 MHz | slack at least 0 | -0.087 ns (3 endpoints) | lane sign-off 2 | open |
+| Lane hold, slow and fast | slack at least 0 | +0.019 ns | lane sign-off 2 | met |
+| Lane electrical and clock-pin slew | Liberty limits, 150 ps | scan and test enables unbuffered, 272.6 ps on 7 pins | lane sign-off 2 | open |
+| Insertion delay, both levels | at most 4.6 ns | lane 1.96 ns mean, 2.36 ns latest | lane sign-off 2, lane-route-1 | open: top not routed |
+| Lane utilization | 52% after routing | 52.2% | lane sign-off 2 | met |
+| Lane DRC, LVS, antenna | clean | clean | lane sign-off 2 | met |
+| Lane static IR drop | 1.0% | 0.07% (pin-fed) | lane sign-off 2 | met |
+| Channels between lanes | at most 25 um | 20.16 um | top-place-2 | met at placement |
+| Strip aspect | 6:1 | 6.00:1 (6,486.72 x 1,081.08 um) | top-place-2 | met at placement |
+| Top static IR drop | 0.6% | | | open: top not routed |
+| Clock gating | at least 92% of flops | 93.6% | checks/gating.py on the synthesized netlists | open: final netlists |
+| Idle power | at most 15% of full load, no SRAM enabled | 0.6%, no SRAM enabled | checks/power.sh on placed netlists | open: final netlists |
+| Partial load power | at most 65% of full load | 57.1% | checks/power.sh on placed netlists | open: final netlists |
+| BIST on all nine macros | pass in final-netlist simulation | passes on placed netlists | checks/bist_flat.sh | open: final netlists |
 
 ## Build and test
 
@@ -67,9 +77,12 @@ content of its inputs changes.
 ## Status
 
 Closed: specification, interface and review table; reference model and cases;
-RTL at full size; testbench passing every run at both levels; lane placed on its
-floorplan with placed slow-corner timing within 5% of the period.
+RTL at full size, frozen at commit e9d211e; testbench passing every run at both
+levels, with coverage and mutants; the lane routed to GDS with 25 sign-off checks
+passing; the top placed on the routed lane's views at 6:1.
 
-Open: the top's placement, clock trees, routing, GDS and hand-off views, and every
-layout check of the sign-off runs. Each miss stands in signoff/pending with its
-figure.
+Open: the lane's setup miss of 0.087 ns, its scan and test enables without a
+buffer tree and one gated clock branch over the fanout limit (the ECO stage's next
+work); the top's routing, GDS and sign-off run; the project's own checks on the
+final netlists (flat timing, insertion delay, power, scan shift, BIST). Each miss
+stands in signoff/pending with its figure.
