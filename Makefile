@@ -145,3 +145,4 @@ top-final: top-route
 	$(call stage,bogda_pss,6_report,6_final.def,build/bogda_pss/6_final.odb $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) flow/final.tcl,$(call openroad_stage,final))
 	$(call stage,bogda_pss,6_timing,reports/timing_shift_fast.txt,build/bogda_pss/6_final.def $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) $(TOP_SDC) flow/timing.tcl,$(timing_stage))
 	$(call stage,bogda_pss,6_gds,6_final.gds,build/bogda_pss/6_final.def build/pss_lane/6_final.gds flow/stream.py,$(call stream_stage,bogda_pss,$(KIT_DIR)/sg13g2_sram/gds/$(TOP_SRAM).gds build/pss_lane/6_final.gds,$(KIT_DIR)/sg13g2_sram/lef/$(TOP_SRAM).lef build/pss_lane/views/pss_lane.lef))
+include signoff.mk

@@ -53,6 +53,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 sign-off, and only its SIGNOFF PASS counts as signed off.
 
     make ci                 # the test command: model tests, bench and mutants, lane flow to placement, early checks
+    make signoff            # both levels to GDS, signoff on the lane and the top, then the project's own checks
+    make layout             # both levels to GDS (make handoff copies the views under build/handoff)
     make lane-place         # lane partition: synthesis, floorplan, placement
     make top-place          # top level on the placed lane's abstract
     python3 model/gen_cases.py   # regenerate tests/cases from the reference model
