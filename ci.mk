@@ -26,15 +26,19 @@ ci-lane-place:
 ci-lane-early: ci-lane-place
 	signoff run signoff/pss_lane.toml --early build/pss_lane/3_1_global_place.odb --out build/ci/lane_early
 
-ci-top-early:
-	$(MAKE) --no-print-directory top-synth
-	signoff run signoff/bogda_pss.toml --early build/bogda_pss/1_synth.v --out build/ci/top_early
+# the top is synthesized with the lane as a black box of its RTL ports, so CI needs no routed lane
+build/ci/top_synth/1_synth.v: $(TOP_RTL) $(LANE_RTL) $(SYNTH_TCL) flow/bogda_pss/setup.tcl ci/bogda_pss/setup.tcl
+	@mkdir -p build/ci/top_synth
+	BLOCK=bogda_pss BLOCK_DIR=ci/bogda_pss OUT=build/ci/top_synth yosys -c flow/synth.tcl > build/ci/top_synth.log 2>&1 || { tail -20 build/ci/top_synth.log; exit 1; }
+
+ci-top-early: build/ci/top_synth/1_synth.v
+	signoff run signoff/bogda_pss.toml --early build/ci/top_synth/1_synth.v --out build/ci/top_early
 
 ci-floorplan: ci-lane-place
 	BLOCK=pss_lane ODB=build/pss_lane/3_1_global_place.odb openroad -exit -no_init checks/floorplan.tcl
 
-ci-gating:
-	python3 checks/gating.py
+ci-gating: build/ci/top_synth/1_synth.v ci-lane-place
+	python3 checks/gating.py --lane build/pss_lane/1_synth.v --top build/ci/top_synth/1_synth.v
 
 ci-fourstate:
 	checks/fourstate.sh
