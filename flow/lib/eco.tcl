@@ -82,9 +82,7 @@ proc split_clock_net {net max_fanout} {
 # Clock and electrical repair ahead of timing repair. A clock net over the fanout limit gets a buffer level that
 # is the same for all its loads, and a leaf buffer whose registers see a slow edge moves to their centre. The
 # static test nets are buffered at their ports and then by repair_design, which needs placement parasitics: trees
-# built from the global routes loaded with the database stop on nets whose routes miss a pin (RSZ-0074). Timing
-# repair then runs on those estimates too, and they read the lane's worst setup path about 0.1 ns better than
-# extraction does.
+# built from the global routes loaded with the database stop on nets whose routes miss a pin (RSZ-0074).
 proc repair_electrical {clock_slew_limit} {
     set block [ord::get_db_block]
     set slow_drivers [slow_clock_drivers $clock_slew_limit]
@@ -121,17 +119,19 @@ proc electrical_misses {} {
 # global routes and are routed again. Setup repair sizes and swaps pins only, since unbuffering and buffer trees
 # from the global routes loaded with the database stop on nets whose routes miss a pin (RSZ-0074). Where a repair
 # stops so all the same, the round goes on with what it did, and the timing reports show what is left. Given a
-# clock slew limit, the round repairs the clock and electrical limits first.
+# clock slew limit, the round repairs the clock and electrical limits after setup, which runs on the extracted
+# parasitics, and ahead of hold, which runs on placement estimates. Those read the lane's worst setup path about
+# 0.1 ns better than extraction does.
 proc repair_routed {hold_margin drc_report {clock_slew_limit ""}} {
     set block [ord::get_db_block]
     remove_fillers
     set before [net_pins]
     global_route -start_incremental
-    if {$clock_slew_limit ne ""} {
-        repair_electrical $clock_slew_limit
-    }
     if {[catch {repair_timing -setup -skip_last_gasp -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
         puts "eco: setup repair stopped, $message"
+    }
+    if {$clock_slew_limit ne ""} {
+        repair_electrical $clock_slew_limit
     }
     if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
         puts "eco: hold repair stopped, $message"
