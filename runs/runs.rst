@@ -16,10 +16,11 @@ lane-place-2                6eb4ba8      placement   0.00         0.00      -0.7
 lane-cts-1                  c093426      clock tree  -0.02        -0.02     +0.03     n/a        n/a     26,244               443,278
 lane-groute-1               c093426      glob. route -0.14        -1.44     0.00      0          n/a     26,660               446,970
 lane-route-1                c093426      ECO round 2 -0.087       -0.15     +0.019    0          0       26,745               448,064
+lane-eco-2 (on a copy)      5537459      ECO         -0.09        -0.17     +0.11     0          0       n/a                  n/a
 top-place-2                 6eb4ba8      placement   +0.20        0.00      -0.31     n/a        n/a     n/a                  n/a
 ==========================  ===========  ==========  ===========  ========  ========  =========  ======  ===================  ===========
 
-Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst.
+Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst.
 
 Slack from lane-cts-1 on is after extraction of the routed or estimated wires; lane-route-1 is
 sign-off's own figure (signoff run at commit c093426 with the configuration of that time).
