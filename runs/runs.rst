@@ -5,20 +5,20 @@ One row per run that reached a stage. Slack is at the slow corner with OCV and
 uncertainty; hold is the worst hold slack before the clock tree, so it is not yet
 repaired. Cells are placed cells without fill; area is standard-cell area.
 
-==========================  ===========  ==========  ===========  ========  ========  =========  ======  ===================  ===========
-Run                         Commit       Stage       WNS (ns)     TNS (ns)  Hold (ns) Overflow   DRC     Cells                Area (um2)
-==========================  ===========  ==========  ===========  ========  ========  =========  ======  ===================  ===========
-lane-trial-parallel-mult    673a7e0      synthesis   n/a          n/a       n/a       n/a        n/a     23,843 (H = 8)       n/a
-lane-trial-serial-mult      4a78938      synthesis   n/a          n/a       n/a       n/a        n/a     17,283 (H = 8)       n/a
-lane-place-1                4a78938      placement   -0.039       -0.1      -0.72     n/a        n/a     24,320               395,955
-top-place-1                 ddfa6e0      placement   0.00         0.00      -0.34     n/a        n/a     21,325               603,054
-lane-place-2                6eb4ba8      placement   0.00         0.00      -0.71     n/a        n/a     24,533               396,227
-lane-cts-1                  c093426      clock tree  -0.02        -0.02     +0.03     n/a        n/a     26,244               443,278
-lane-groute-1               c093426      glob. route -0.14        -1.44     0.00      0          n/a     26,660               446,970
-lane-route-1                c093426      ECO round 2 -0.087       -0.15     +0.019    0          0       26,745               448,064
-lane-eco-2 (on a copy)      5537459      ECO         -0.09        -0.17     +0.11     0          0       n/a                  n/a
-top-place-2                 6eb4ba8      placement   +0.20        0.00      -0.31     n/a        n/a     n/a                  n/a
-==========================  ===========  ==========  ===========  ========  ========  =========  ======  ===================  ===========
+========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
+Run                       Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells           Area (um2)
+========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
+lane-trial-parallel-mult  673a7e0  synthesis     n/a       n/a       n/a        n/a       n/a  23,843 (H = 8)  n/a
+lane-trial-serial-mult    4a78938  synthesis     n/a       n/a       n/a        n/a       n/a  17,283 (H = 8)  n/a
+lane-place-1              4a78938  placement     -0.039    -0.1      -0.72      n/a       n/a  24,320          395,955
+top-place-1               ddfa6e0  placement     0.00      0.00      -0.34      n/a       n/a  21,325          603,054
+lane-place-2              6eb4ba8  placement     0.00      0.00      -0.71      n/a       n/a  24,533          396,227
+lane-cts-1                c093426  clock tree    -0.02     -0.02     +0.03      n/a       n/a  26,244          443,278
+lane-groute-1             c093426  global route  -0.14     -1.44     0.00       0         n/a  26,660          446,970
+lane-route-1              c093426  ECO round 2   -0.087    -0.15     +0.019     0         0    26,745          448,064
+lane-eco-2 (on a copy)    5537459  ECO           -0.09     -0.17     +0.11      0         0    n/a             n/a
+top-place-2               6eb4ba8  placement     +0.20     0.00      -0.31      n/a       n/a  n/a             n/a
+========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst.
 
