@@ -84,7 +84,9 @@ levels, with coverage and mutants; the lane routed to GDS with 25 sign-off check
 passing; the top placed on the routed lane's views at 6:1.
 
 Open: the lane's setup miss of 0.087 ns, its scan and test enables without a
-buffer tree and one gated clock branch over the fanout limit (the ECO stage's next
-work); the top's routing, GDS and sign-off run; the project's own checks on the
+buffer tree and one gated clock branch over the fanout limit. The ECO stage in the
+committed scripts clears the slew and fanout misses on a copy of the routed lane
+(runs/lane_eco_2.rst) but has not yet rebuilt the lane in place, so the lane's
+figures above are from the database before it; the top's routing, GDS and sign-off run; the project's own checks on the
 final netlists (flat timing, insertion delay, power, scan shift, BIST). Each miss
 stands in signoff/pending with its figure.
