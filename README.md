@@ -52,7 +52,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 `$PDK_ROOT`. The sign-off tool `signoff` is required: it is the project's
 sign-off, and only its SIGNOFF PASS counts as signed off.
 
-    make ci                 # the test command: model tests, bench and mutants, lane flow to placement, early checks
+    make ci                 # the test command (about 20 minutes): model tests, bench, coverage and mutants,
+                            # lane flow to global placement, early checks, floorplan, gating and four-state checks
     make signoff            # both levels to GDS, signoff on the lane and the top, then the project's own checks
     make layout             # both levels to GDS (make handoff copies the views under build/handoff)
     make lane-place         # lane partition: synthesis, floorplan, placement
@@ -74,7 +75,9 @@ content of its inputs changes.
 | constraints/ | SDC by block and mode |
 | flow/ | Tcl flow: shared procedures, per-stage scripts, per-block setup and floorplan |
 | designs/, signoff/ | sign-off configurations; the locked limits are signoff/*.limits.toml |
-| runs/ | run table and records |
+| checks/ | the project's own checks: floorplan and scan, clock gating, four-state, flat timing and insertion delay, power, scan shift, flat BIST |
+| ci/ | the top's black-box synthesis settings for CI's early check |
+| runs/ | run table, records and signoff.csv |
 
 ## Status
 
