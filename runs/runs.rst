@@ -18,9 +18,11 @@ lane-groute-1             c093426  global route  -0.14     -1.44     0.00       
 lane-route-1              c093426  ECO round 2   -0.087    -0.15     +0.019     0         0    26,745          448,064
 lane-eco-2 (on a copy)    5537459  ECO           -0.09     -0.17     +0.11      0         0    n/a             n/a
 top-place-2               6eb4ba8  placement     +0.20     0.00      -0.31      n/a       n/a  n/a             n/a
+top-cts-1                 513cf23  clock tree    -2.07     -4.36     +0.03      n/a       n/a  27,905          702,703
+top-groute-1 (stopped)    513cf23  global route  -3.99     -2,108    -5.23      0         n/a  n/a             n/a
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
-Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst.
+Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst.
 
 Slack from lane-cts-1 on is after extraction of the routed or estimated wires; lane-route-1 is
 sign-off's own figure (signoff run at commit c093426 with the configuration of that time).

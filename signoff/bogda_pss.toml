@@ -90,3 +90,9 @@ scheme = "other"
 modes = ["capture"]
 from = ["ring_rst_n", "rst_n"]
 reason = "in capture the reset synchronizers are bypassed by test_mode, so the resets are held static by the tester"
+
+# the chip's feed: five points per rail on TopMetal2 along the horizontal centerline, x = (2i + 1) W/10,
+# on each rail's strap nearest the centerline of the 6,486.72 x 1,081.08 um die
+[power]
+sources.VDD = [["TopMetal2", 648.672, 541.540], ["TopMetal2", 1946.016, 541.540], ["TopMetal2", 3243.360, 541.540], ["TopMetal2", 4540.704, 541.540], ["TopMetal2", 5838.048, 541.540]]
+sources.VSS = [["TopMetal2", 648.672, 529.540], ["TopMetal2", 1946.016, 529.540], ["TopMetal2", 3243.360, 529.540], ["TopMetal2", 4540.704, 529.540], ["TopMetal2", 5838.048, 529.540]]

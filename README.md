@@ -14,8 +14,8 @@ The design is **not signed off**. The RTL is frozen, the reference model and the
 testbench are complete at full size, and the lane is routed to GDS with sign-off
 passing DRC, LVS, IR drop, power, equivalence, gate simulation, coverage and
 mutants. The lane still misses setup by 0.087 ns and the electrical and clock-slew
-limits, and the top level is placed with its clock tree but not yet through
-sign-off (see Status).
+limits, and the top level has its clock tree and a global route without overflow
+but is not yet routed in detail or signed off (see Status).
 
 ![Routed lane partition pss_lane, 1,602 x 775 um](doc/images/pss_lane_layout.png)
 
@@ -33,7 +33,7 @@ The lane's sign-off figures are from `signoff run signoff/pss_lane.toml` at comm
 | Lane setup, slow corner, 140 MHz | slack at least 0 | -0.087 ns (3 endpoints) | lane sign-off 2 | open |
 | Lane hold, slow and fast | slack at least 0 | +0.019 ns | lane sign-off 2 | met |
 | Lane electrical and clock-pin slew | Liberty limits, 150 ps | scan and test enables unbuffered, 272.6 ps on 7 pins | lane sign-off 2 | open |
-| Insertion delay, both levels | at most 4.6 ns | lane 1.96 ns mean, 2.36 ns latest | lane sign-off 2, lane-route-1 | open: top not routed |
+| Insertion delay, both levels | at most 4.6 ns | about 4.23 ns: lane pins at 1.87 ns, latest lane register 2.36 ns after its pin (estimate, not flat) | top-cts-1, lane-route-1 | open: top not routed |
 | Lane utilization | 52% after routing | 52.2% | lane sign-off 2 | met |
 | Lane DRC, LVS, antenna | clean | clean | lane sign-off 2 | met |
 | Lane static IR drop | 1.0% | 0.07% (pin-fed) | lane sign-off 2 | met |
@@ -84,12 +84,16 @@ content of its inputs changes.
 Closed: specification, interface and review table; reference model and cases;
 RTL at full size, frozen at commit e9d211e; testbench passing every run at both
 levels, with coverage and mutants; the lane routed to GDS with 25 sign-off checks
-passing; the top placed on the routed lane's views at 6:1.
+passing; the top placed on the routed lane's views at 6:1, with its clock tree
+(lane clock pins at 1.85 to 1.87 ns) and a global route without overflow.
 
-Open: the lane's setup miss of 0.087 ns, its scan and test enables without a
-buffer tree and one gated clock branch over the fanout limit. The ECO stage in the
-committed scripts clears the slew and fanout misses on a copy of the routed lane
-(runs/lane_eco_2.rst) but has not yet rebuilt the lane in place, so the lane's
-figures above are from the database before it; the top's routing, GDS and sign-off run; the project's own checks on the
-final netlists (flat timing, insertion delay, power, scan shift, BIST). Each miss
-stands in signoff/pending with its figure.
+Open: the top's detailed route, GDS and sign-off run, after a clock net in the
+select unit (5.45 ns on global routes) and the scan-input constraint are mended
+(runs/top_cts_1.rst). The lane's setup miss of 0.087 ns, its scan and test enables
+without a buffer tree and one gated clock branch over the fanout limit. The ECO
+stage in the committed scripts clears the slew and fanout misses on a copy of the
+routed lane (runs/lane_eco_2.rst) but has not yet rebuilt the lane in place, so
+the lane's figures above are from the database before it. The project's own
+checks on the final netlists (flat timing, insertion delay, power, scan shift,
+BIST) wait for the routed top. Each miss stands in signoff/pending with its
+figure.
