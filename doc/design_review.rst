@@ -29,7 +29,8 @@ First review of the plan
        either side of its BIST enable edge, and drops pixels until the first
        ``pix_sof`` after it ends.
      - ``bench:bist`` (all lanes disabled and no pixels, then BIST in mid-frame
-       followed by a checked frame); BIST on the flat final netlist (not run yet)
+       followed by a checked frame); checks/bist_flat.sh passes on the placed
+       netlists, final netlists not run yet
    * - 2
      - An update at row 400 that changes DR leaves an incremental row adder on the
        old slope, so the rest of the frame is scored against no hypothesis. A lane
@@ -69,7 +70,8 @@ First review of the plan
        ungated: 22.6% of the flops against 8% allowed.
      - medium
      - The chain is gated by ``ring_en``, the active registers by the copy strobe.
-     - clock gating share script on the final netlists (not written yet)
+     - checks/gating.py: 93.6% of flops behind a gate on the synthesized netlists, in CI;
+       final netlists not run yet
    * - 7
      - An offset of 31.5 needs window pixel 32. A 5-bit index wraps to 0 and reads
        a pixel 32 columns away with no flag.
@@ -83,28 +85,31 @@ First review of the plan
      - medium
      - Balanced ``ring_clk`` trunk the length of the band, chain ordered along the
        band, shift hold checked at both corners.
-     - signoff timing in ``func`` and ``shift`` at both corners; scan shift
-       simulation (not run yet)
+     - signoff timing in ``func`` and ``shift`` at both corners (top not routed
+       yet); checks/scan_shift.sh passes on the placed netlists
    * - 9
      - At the band's busiest cut about 640 to 680 wires cross against about 540
        usable tracks in a 220 um band with the two-port SRAM in the cut.
      - high
      - Band 290 um, die 5,870 x 980 um, no SRAM in that cut.
-     - top global route with no overflow, congestion map (not run yet)
+     - top global route with no overflow (run top-cts-1), congestion map in
+       doc/images
    * - 10
      - The 256x64 SRAM's input hold is 0.85 to 1.05 ns at the slow corner. Clocked
        with its wrapper registers, every input misses hold by about 0.7 ns, which
        takes 300 to 1,100 delay cells in a 50 um channel.
      - high
      - SRAM clock pins tapped about 0.8 ns ahead of their wrapper registers.
-     - lane signoff hold at both corners (not run yet)
+     - lane sign-off: hold +0.019 ns at slow and +0.02 ns at fast with the SRAM
+       clock pins 0.72 ns early (run lane-route-1)
    * - 11
      - Utilization taken over the core less SRAMs reads 52% where signoff's figure,
        which counts SRAMs, reads 63% for the same lane.
      - medium
      - Utilization is standard cells and SRAMs over the lane core, 52% after
        routing.
-     - lane utilization script (not written yet), agreeing with signoff
+     - checks/floorplan.tcl gives 52.2% on the routed lane, signoff's
+       utilisation_pct 52.19%
 
 Second review of the plan
 -------------------------
