@@ -41,7 +41,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the inferred clock gates get their test enable from test_mode in the floorplan"
 
-# scan ports in func: scan_en is 0, so they only see the chain ends' functional flops
+# scan ports in func: scan_en is 0, so they only see the chain ends' functional flops; chains 12 to 15 hold the
+# ring_clk flops and get the ring ports' budget
+[[timing.port]]
+name = ["scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
@@ -58,14 +65,6 @@ reason = "four-phase update handshake, a two-flop synchronizer each way"
 scheme = "synchroniser"
 from = ["bist_busy", "bist_done", "bist_status", "overflow"]
 reason = "status bits into the ring's capture, each through its own two-flop synchronizer; they change at most once per BIST or overflow and are read after it"
-
-# the ends of the four ring_clk scan chains drive scan_out[12] to scan_out[15], which func times against clk
-[[crossing]]
-scheme = "other"
-modes = ["func", "capture"]
-from = ["scan_out", "u_ring.chain"]
-to = ["scan_out"]
-reason = "scan outputs carry chain data only in shift; in func and capture they are unused and bounded by the port budget"
 
 [[crossing]]
 scheme = "qualified"

@@ -47,11 +47,22 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_rst_n ring_en ring_upd ring_i
 set_output_delay {*}$ring -max 25.0 [get_ports ring_out]
 set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
 
-# scan ports carry no data in func, and get the pixel and result budgets
-set_input_delay {*}$core -max 3.2 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 2.9 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# scan ports carry no data in func: chains 0 to 11 (clk flops and the lanes' chains) get the pixel and result
+# budgets against clk, chains 12 to 15 (the ring_clk flops) the ring ports' budget against ring_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set ring_scan_in [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set ring_scan_out [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 3.2 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 2.9 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$ring -max 25.0 $ring_scan_in
+set_input_delay {*}$ring -min 0.0 $ring_scan_in
+set_output_delay {*}$ring -max 25.0 $ring_scan_out
+set_output_delay {*}$ring -min 0.0 $ring_scan_out
 
 # core reset
 set_input_delay {*}$core -max 0.0 [get_ports rst_n]

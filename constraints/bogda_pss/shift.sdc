@@ -28,17 +28,24 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [all_outputs]
 
-# every port gets 20 ns of the test period outside, ring ports against the ring clock
+# every port gets 20 ns of the test period outside; ring ports and the scan ports of chains 12 to 15, which hold
+# the ring_clk flops, against the ring clock
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
-set_input_delay {*}$core -max 20.0 [get_ports {rst_n pix_* res_ready scan_in*}]
-set_input_delay {*}$core -min 0.0 [get_ports {rst_n pix_* res_ready scan_in*}]
-set_output_delay {*}$core -max 20.0 [get_ports {res_valid res_data* scan_out*}]
-set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_data* scan_out*}]
-set_input_delay {*}$ring -max 20.0 [get_ports {ring_rst_n ring_en ring_upd ring_in}]
-set_input_delay {*}$ring -min 0.0 [get_ports {ring_rst_n ring_en ring_upd ring_in}]
-set_output_delay {*}$ring -max 20.0 [get_ports ring_out]
-set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
+set core_inputs [get_ports {rst_n pix_* res_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set core_outputs [get_ports {res_valid res_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set ring_inputs [get_ports {ring_rst_n ring_en ring_upd ring_in scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set ring_outputs [get_ports {ring_out scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 20.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 20.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+set_input_delay {*}$ring -max 20.0 $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
+set_output_delay {*}$ring -max 20.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # the two clocks come from separate tester channels, so the paths between them are bounded by one core period and
 # have no hold check
