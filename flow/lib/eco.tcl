@@ -111,6 +111,113 @@ proc repair_electrical {clock_slew_limit} {
     repair_design
 }
 
+# Useful skew at the capture register of a failing setup path: a buffer or delay cell on its clock pin alone, where
+# its own output paths and the hold check at its input have room for the delay. Returns the count of registers
+# delayed. Each delay is judged from the slacks loaded, and the next round's extraction measures it.
+proc capture_skew {margin} {
+    set delayed 0
+    # the paths are read before any edit, since an edit frees them
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+        lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach endpoint $failing {
+        lassign $endpoint name slack
+        if {![string match */D $name]} continue
+        set pin [get_pins $name]
+        set base [string range $name 0 end-2]
+        set clock_pin [get_pins -quiet $base/CLK]
+        set output_pin [get_pins -quiet $base/Q]
+        if {$clock_pin eq "" || $output_pin eq ""} continue
+        set need [expr {$margin - $slack}]
+        set room [expr {min([get_property $output_pin slack_max], [get_property $pin slack_min]) - 0.1}]
+        # about 0.12 ns for the buffer and 0.32 ns for the delay cell, each driving one clock pin at the slow corner
+        set cell [expr {$need <= 0.1 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
+        set delay [expr {$need <= 0.1 ? 0.12 : 0.32}]
+        if {$need > 0.3 || $delay > $room} {
+            puts "eco: no useful skew at $base, [format %.3f $need] ns needed and [format %.3f $room] ns free"
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $clock_pin] getInst]
+        set block [ord::get_db_block]
+        set micron [expr {double([$block getDbUnitsPerMicron])}]
+        set location [lmap coordinate [$inst getLocation] {expr {$coordinate / $micron}}]
+        set label [string map {/ _ . _ [ _ ] _} $base]
+        insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location -buffer_name skew_$label -net_name skew_$label
+        puts "eco: $base clocked later by a $cell, [format %.3f $need] ns needed and [format %.3f $room] ns free"
+        incr delayed
+    }
+    return $delayed
+}
+
+# Nets whose extracted wires break a slew or capacitance limit, read from the violator report: the placement
+# estimates that repair_design buffers by see these wires short, since they detour round an SRAM.
+proc electrical_violator_nets {} {
+    set file [file join $::out reports eco_violators.txt]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set nets {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {![string match "*(VIOLATED)" $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin ne ""} {
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        } else {
+            set bterm [[ord::get_db_block] findBTerm [lindex $line 0]]
+            if {$bterm eq "NULL"} {
+                error "eco: no pin or port for the violator line '$line'"
+            }
+            set net [$bterm getNet]
+        }
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    return $nets
+}
+
+# a strong buffer beside the driver of each such net, so that the driver sees a short stub and the buffer the wire
+proc buffer_violator_nets {} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach net [electrical_violator_nets] {
+        if {[$net getSigType] eq "CLOCK"} continue
+        set name [$net getName]
+        set driver ""
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { set load $iterm }
+        }
+        if {$driver ne ""} {
+            lassign [$driver getAvgXY] found x y
+            if {!$found} {
+                lassign [[$driver getInst] getLocation] x y
+            }
+            set from [[$driver getInst] getName]
+        } elseif {[llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+            set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+            set from "port [[lindex [$net getBTerms] 0] getName]"
+        } else {
+            puts "eco: $name has no driver to buffer at"
+            continue
+        }
+        if {$load eq ""} {
+            puts "eco: $name has no load pin"
+            continue
+        }
+        set sta_net [get_nets -of_objects [sta::find_pin [$load getName]]]
+        set label "elec_[incr count]"
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+            -buffer_name ${label} -net_name ${label}_net
+        puts "eco: $name buffered at its driver, $from"
+    }
+    return $count
+}
+
 proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
@@ -127,11 +234,24 @@ proc repair_routed {hold_margin drc_report {clock_slew_limit ""}} {
     remove_fillers
     set before [net_pins]
     global_route -start_incremental
+    capture_skew 0.05
     if {[catch {repair_timing -setup -skip_last_gasp -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
         puts "eco: setup repair stopped, $message"
     }
+    # hold first on the extracted parasitics too: on placement estimates, hold repair found nothing where the
+    # extracted lane missed hold by 16 ps at input ports (run lane-eco-4)
+    if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+        puts "eco: hold repair on the extracted parasitics stopped, $message"
+    }
     if {$clock_slew_limit ne ""} {
+        # on the extracted parasitics, which repair_electrical then replaces by placement estimates
+        buffer_violator_nets
         repair_electrical $clock_slew_limit
+        # repair_design sizes its fanout buffers for placement estimates, and a buf_1 driving 9 clock gates
+        # across the lane cost 0.9 ns: the new buffers are sized for setup on the same estimates
+        if {[catch {repair_timing -setup -skip_last_gasp -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
+            puts "eco: setup repair after the electrical repair stopped, $message"
+        }
     }
     if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
         puts "eco: hold repair stopped, $message"

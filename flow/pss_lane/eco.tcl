@@ -18,7 +18,7 @@ report_timing_summary $out/reports/eco_before.txt
 # mouths lengthen are seen only once they are routed. Sign-off limits the registers' clock slew to 150 ps at the
 # typical corner, which is about 200 ps at the slow corner loaded here.
 set clock_slew_limit 0.2
-for {set round 1} {$round <= 2 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
+for {set round 1} {$round <= 3 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
         || [electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]])} {incr round} {
     repair_routed $hold_margin $out/reports/eco_drc.rpt $clock_slew_limit
     save_stage eco_$round
