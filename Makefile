@@ -134,7 +134,7 @@ top-cts: top-place
 
 top-route: top-cts
 	$(call stage,bogda_pss,5_1_global_route,5_1_global_route.odb,build/bogda_pss/4_cts.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) constraints/bogda_pss/func.sdc flow/bogda_pss/global_route.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/global_route.tcl)
-	$(call stage,bogda_pss,5_route,5_route.odb,build/bogda_pss/5_1_global_route.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) flow/detail_route.tcl,$(call openroad_stage,detail_route))
+	$(call stage,bogda_pss,5_route,5_route.odb,build/bogda_pss/5_1_global_route.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) flow/bogda_pss/detail_route.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/detail_route.tcl)
 
 TOP_SDC := constraints/bogda_pss/func.sdc constraints/bogda_pss/capture.sdc constraints/bogda_pss/shift.sdc
 TOP_SRAM := RM_IHPSG13_2P_256x16_c2_bm_bist

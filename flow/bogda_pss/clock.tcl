@@ -189,6 +189,13 @@ foreach lane $lanes {
 global_connect
 puts "antenna diodes: $diodes"
 
-# the gates' enables and the lanes' nets now cross the strip
+# The gates' enables and the lanes' nets now cross the strip. The test controls reach every scan flop and clock
+# gate, so they are buffered at their ports and then by repair_design, which leaves nets under case analysis alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+foreach port {scan_en test_mode} {
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $port -location [list [micron [$pin xCenter]] [micron [$pin yCenter]]] \
+        -buffer_name ${port}_buffer -net_name ${port}_tree
+}
 repair_design

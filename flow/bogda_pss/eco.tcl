@@ -12,24 +12,19 @@ read_parasitics $out/5_route {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 report_timing_summary $out/reports/eco_before_func.txt
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_timing_summary $out/reports/eco_before.txt
 
-# One round of repair on the extracted layout, judged with scan_en held as in func: with it free, scan_in reaches
-# the ring's scan flops under the clock crossing's bound together with the clock's latency, which no repair meets.
-proc func_misses {} {
-    set_case_analysis 0 [get_ports scan_en]
-    set missed [expr {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0}]
-    unset_case_analysis [get_ports scan_en]
-    return [expr {$missed || [sta::worst_slack_cmd min] < 0.0}]
-}
-
-if {[func_misses]} {
-    repair_routed $hold_margin $out/reports/eco_drc.rpt
-    save_stage eco_1
-    extract_saved eco_1
-    read_parasitics $out/eco_1 {slow fast}
-    report_timing_summary $out/reports/eco_round_1.txt
+# Rounds of repair on the extracted layout while it misses setup, hold, a limit or the clock slew, as in the lane:
+# sign-off's 150 ps at the typical corner is about 200 ps at the slow corner loaded here.
+set clock_slew_limit 0.2
+for {set round 1} {$round <= 2 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
+        || [electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]])} {incr round} {
+    repair_routed $hold_margin $out/reports/eco_drc.rpt $clock_slew_limit
+    save_stage eco_$round
+    extract_saved eco_$round
+    read_parasitics $out/eco_$round {slow fast}
+    report_timing_summary $out/reports/eco_round_$round.txt
 }
 check_supplies 1
 report_cells $out/reports/cells.txt "final"
