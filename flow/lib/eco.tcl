@@ -101,6 +101,7 @@ proc repair_electrical {clock_slew_limit} {
         puts "eco: [$driver getName] moved to its [llength $loads] loads"
     }
     estimate_parasitics -placement
+    buffer_scan_ports
     foreach port {scan_en test_mode} {
         if {[$block findInst ${port}_buffer] ne "NULL"} continue
         set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -143,7 +144,7 @@ proc capture_skew {margin} {
         set micron [expr {double([$block getDbUnitsPerMicron])}]
         set location [lmap coordinate [$inst getLocation] {expr {$coordinate / $micron}}]
         set label [string map {/ _ . _ [ _ ] _} $base]
-        insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location -buffer_name skew_$label -net_name skew_$label
+        insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location -buffer_name skew_$label -net_name skew_${label}_clock
         puts "eco: $base clocked later by a $cell, [format %.3f $need] ns needed and [format %.3f $room] ns free"
         incr delayed
     }
@@ -214,6 +215,38 @@ proc buffer_violator_nets {} {
         insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
             -buffer_name ${label} -net_name ${label}_net
         puts "eco: $name buffered at its driver, $from"
+    }
+    return $count
+}
+
+# A buffer between each scan port and its logic: the chains are stitched after the flow buffers its ports, so a
+# chain's first scan input and last output reach flops directly.
+proc buffer_scan_ports {} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+        }
+        if {!$logic} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set location [list [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}]]
+        set label "port_buffer_[incr count]"
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            # the buffer drives the port alone, and the chain's last flop keeps its other loads
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports $name] -location $location \
+                -buffer_name $label -net_name ${label}_net
+        } else {
+            set sta_net [get_nets -of_objects [sta::find_pin [[lindex [$net getITerms] 0] getName]]]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location $location -buffer_name $label -net_name ${label}_net
+        }
+        puts "eco: $name buffered at its port"
     }
     return $count
 }

@@ -16,8 +16,8 @@ report_timing_summary $out/reports/eco_before.txt
 
 # Rounds of repair while the extracted layout misses setup, hold or a limit, since the wires that the channel's
 # mouths lengthen are seen only once they are routed. Sign-off limits the registers' clock slew to 150 ps at the
-# typical corner, which is about 200 ps at the slow corner loaded here.
-set clock_slew_limit 0.2
+# typical corner; 200 ps at the slow corner loaded here left a pin at 151.8 ps (run lane-eco-5), so 190.
+set clock_slew_limit 0.19
 for {set round 1} {$round <= 3 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
         || [electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]])} {incr round} {
     repair_routed $hold_margin $out/reports/eco_drc.rpt $clock_slew_limit
