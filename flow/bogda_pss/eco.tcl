@@ -15,10 +15,11 @@ report_timing_summary $out/reports/eco_before_func.txt
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_timing_summary $out/reports/eco_before.txt
 
-# Rounds of repair on the extracted layout while it misses setup, hold, a limit or the clock slew, as in the lane:
-# sign-off's 150 ps at the typical corner is about 200 ps at the slow corner loaded here.
+# One round of repair on the extracted layout if it misses setup, hold, a limit or the clock slew, as in the lane
+# (one, since each round on the top reroutes for about 15 minutes with its antenna rounds):
+# sign-off's 150 ps at the typical corner is about 190 ps at the slow corner loaded here.
 set clock_slew_limit 0.19
-for {set round 1} {$round <= 2 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
+for {set round 1} {$round <= 1 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
         || [electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]])} {incr round} {
     repair_routed $hold_margin $out/reports/eco_drc.rpt $clock_slew_limit
     save_stage eco_$round
