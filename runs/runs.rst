@@ -20,9 +20,23 @@ lane-eco-2 (on a copy)    5537459  ECO           -0.09     -0.17     +0.11      
 top-place-2               6eb4ba8  placement     +0.20     0.00      -0.31      n/a       n/a  n/a             n/a
 top-cts-1                 513cf23  clock tree    -2.07     -4.36     +0.03      n/a       n/a  27,905          702,703
 top-groute-1 (stopped)    513cf23  global route  -3.99     -2,108    -5.23      0         n/a  n/a             n/a
+lane-eco-3 (stopped)      3b71578  ECO round 2   -0.87     -6.45     -0.02      0         0    n/a             n/a
+lane-eco-4 (stopped)      3b71578  ECO round 2   -0.00     -0.00     -0.016     0         0    n/a             n/a
+lane-eco-5                3f93554  ECO round 3   +0.011    0.00      +0.032     0         0    27,495          454,926
+lane-eco-6                a4c2c05  ECO round 3   +0.011    0.00      +0.032     0         0    n/a             455,117
+top-groute-2b             513cf23  global route  -0.93     -17.6     -0.24      0         n/a  n/a             n/a
+top-route-1 (failed)      3b71578  detail route  -1.13     -22.9     -0.29      0         0    n/a             n/a
+top-route-3 (stopped)     a4c2c05  detail route  -0.63     -16.1     -0.39      0         n/a  n/a             n/a
+top-route-4 (boxed)       a4c2c05  detail route  n/a       n/a       n/a        0         0    n/a             n/a
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
-Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst.
+Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
+top_groute_2.rst, lane_eco_3.rst, top_route_1.rst.
+
+lane-eco-5 and lane-eco-6 slack is sign-off's own (signoff run on each; lane-eco-6 is the run of
+record in runs/signoff.csv). top-route-1 and top-route-3 slack is on global routes, before
+extraction. top-route-4 left 20 antenna nets (check_antennas) and 0 router violations; it was not
+extracted or timed.
 
 Slack from lane-cts-1 on is after extraction of the routed or estimated wires; lane-route-1 is
 sign-off's own figure (signoff run at commit c093426 with the configuration of that time).

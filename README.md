@@ -11,32 +11,35 @@ partition `pss_lane` (8 hypotheses and two 256x64 SRAMs each) and a 256x16
 two-port SRAM delay line.
 
 The design is **not signed off**. The RTL is frozen, the reference model and the
-testbench are complete at full size, and the lane is routed to GDS with sign-off
-passing DRC, LVS, IR drop, power, equivalence, gate simulation, coverage and
-mutants. The lane still misses setup by 0.087 ns and the electrical and clock-slew
-limits, and the top level has its clock tree and a global route without overflow
-but is not yet routed in detail or signed off (see Status).
+testbench are complete at full size, and the lane is routed to GDS: its sign-off
+run passes 26 checks including setup (+0.011 ns), hold (+0.032 ns), DRC, LVS, IR
+drop, power, equivalence and gate simulation, with two clock pins at 159 ps and
+one SRAM output at 64.21 fF still open. The top level is placed, clock-tree built
+and routed in detail by a time-boxed script (0 router violations, 20 antenna
+nets) but has no extraction, GDS or sign-off run yet (see Status).
 
-![Routed lane partition pss_lane, 1,602 x 775 um](doc/images/pss_lane_layout.png)
+![Routed lane partition pss_lane, 1,602 x 775 um (run lane-eco-6)](doc/images/pss_lane_layout.png)
+
+![Top bogda_pss after the time-boxed detailed route of run top-route-4, 6,487 x 1,081 um; not signed off](doc/images/bogda_pss_layout.png)
 
 ## Targets and results
 
 Figures name their run; runs are listed in runs/runs.rst with a record of each.
-The lane's sign-off figures are from `signoff run signoff/pss_lane.toml` at commit
-2e59605 (runs/signoff.csv).
+The lane's sign-off figures are from `signoff run signoff/pss_lane.toml --record` on
+the lane of run lane-eco-6 (commit a4c2c05; runs/signoff.csv, recorded at d11f8d9).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, hypotheses per cycle | 32 | 32 | signoff bench, workload | met (RTL) |
 | Latency, last pixel to result word | at most 24 cycles | 20 | signoff bench, workload | met (RTL) |
-| Lane cells (plan) | about 17,000 placed | 20,632 synthesized, 26,745 placed | lane sign-off 2 | over the estimate |
-| Lane setup, slow corner, 140 MHz | slack at least 0 | -0.087 ns (3 endpoints) | lane sign-off 2 | open |
-| Lane hold, slow and fast | slack at least 0 | +0.019 ns | lane sign-off 2 | met |
-| Lane electrical and clock-pin slew | Liberty limits, 150 ps | scan and test enables unbuffered, 272.6 ps on 7 pins | lane sign-off 2 | open |
-| Insertion delay, both levels | at most 4.6 ns | about 4.23 ns: lane pins at 1.87 ns, latest lane register 2.36 ns after its pin (estimate, not flat) | top-cts-1, lane-route-1 | open: top not routed |
-| Lane utilization | 52% after routing | 52.2% | lane sign-off 2 | met |
-| Lane DRC, LVS, antenna | clean | clean | lane sign-off 2 | met |
-| Lane static IR drop | 1.0% | 0.07% (pin-fed) | lane sign-off 2 | met |
+| Lane cells (plan) | about 17,000 placed | 20,632 synthesized, 27,495 placed | lane-eco-5 | over the estimate |
+| Lane setup, slow corner, 140 MHz | slack at least 0 | +0.011 ns | lane sign-off, lane-eco-6 | met, thin margin |
+| Lane hold, slow and fast | slack at least 0 | +0.032 ns | lane sign-off, lane-eco-6 | met |
+| Lane electrical and clock-pin slew | Liberty limits, 150 ps | SRAM 1 A_DOUT[13] 64.21 fF (limit 64); 2 clock pins at 159.1 ps | lane sign-off, lane-eco-6 | open |
+| Insertion delay, both levels | at most 4.6 ns | 4.107 ns to the lane registers by the top tree and the lane view (not measured flat) | top-route-3 | open: not flat |
+| Lane utilization | 52% after routing | 52.8% | checks/floorplan.tcl on lane-eco-6 | missed by 0.8 points |
+| Lane DRC, LVS, antenna | clean | clean | lane sign-off, lane-eco-6 | met |
+| Lane static IR drop | 1.0% | pass (pin-fed) | lane sign-off, lane-eco-6 | met |
 | Channels between lanes | at most 25 um | 20.16 um | top-place-2 | met at placement |
 | Strip aspect | 6:1 | 6.00:1 (6,486.72 x 1,081.08 um) | top-place-2 | met at placement |
 | Top static IR drop | 0.6% | | | open: top not routed |
@@ -81,19 +84,30 @@ content of its inputs changes.
 
 ## Status
 
+Figures here are from commit a4c2c05 and the runs named; runs/runs.rst lists them.
+
 Closed: specification, interface and review table; reference model and cases;
 RTL at full size, frozen at commit e9d211e; testbench passing every run at both
-levels, with coverage and mutants; the lane routed to GDS with 25 sign-off checks
-passing; the top placed on the routed lane's views at 6:1, with its clock tree
-(lane clock pins at 1.85 to 1.87 ns) and a global route without overflow.
+levels, with coverage and mutants; the lane routed to GDS with its ECO in place
+(useful skew at capture registers, buffers beside drivers of extracted limit
+misses, hold on extracted parasitics, scan ports buffered), setup and hold met in
+its sign-off run, 26 checks passing (runs/lane_eco_3.rst); the top's scan_in
+constraint for the ring_clk chains mended in every mode; the top's global route
+without detours through the lane channels (runs/top_groute_2.rst).
 
-Open: the top's detailed route, GDS and sign-off run, after a clock net in the
-select unit (5.45 ns on global routes) and the scan-input constraint are mended
-(runs/top_cts_1.rst). The lane's setup miss of 0.087 ns, its scan and test enables
-without a buffer tree and one gated clock branch over the fanout limit. The ECO
-stage in the committed scripts clears the slew and fanout misses on a copy of the
-routed lane (runs/lane_eco_2.rst) but has not yet rebuilt the lane in place, so
-the lane's figures above are from the database before it. The project's own
-checks on the final netlists (flat timing, insertion delay, power, scan shift,
-BIST) wait for the routed top. Each miss stands in signoff/pending with its
-figure.
+Open:
+
+- Lane: two clock pins at 159.1 ps against 150 ps at typical and SRAM 1 A_DOUT[13]
+  at 64.21 fF against 64 fF; utilization 52.8% against 52%.
+- Top: the make stage of the detailed route hung twice inside an antenna round
+  (runs/top_route_1.rst). A time-boxed route by hand,
+  flow/bogda_pss/detail_route_boxed.tcl (not part of make), reached 0 router
+  violations with 20 antenna nets left. The top has no ECO, extraction, GDS or
+  sign-off run, so its timing, IR drop, DRC and LVS are not judged; on global
+  routes before any repair it read WNS -0.63 ns and hold -0.39 ns.
+- The project's own checks on the final netlists (flat timing, insertion delay,
+  power, scan shift, BIST, gating, four-state on final netlists) wait for the top's
+  sign-off run, which writes the top's final netlist and parasitics. They pass on
+  placed netlists (CI and earlier runs).
+
+Each miss stands in signoff/pending with its figure.
