@@ -72,27 +72,24 @@ foreach library $libraries {
 read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design bogda_pss
-set lanes [lsort [lmap inst [get_cells u_lane*] {get_full_name $inst}]]
+# by reference, since the clock tree puts buffers named u_laneN_clock_buffer beside the lanes
+set lanes [lsort [lmap inst [get_cells -filter "ref_name == pss_lane" *] {get_full_name $inst}]]
 if {$lanes ne {u_lane0 u_lane1 u_lane2 u_lane3} || [llength [get_cells -hierarchical -filter "ref_name == pss_lane"]] != 4} {
     fail "$mode $corner: the top does not hold u_lane0 to u_lane3 as pss_lane"
 }
 
-# each level's parasitics, the lane's once for each instance, with the divider that each file declares
+# each level's parasitics, the lane's once for each instance. The files declare '|' as their divider and keep
+# the flattened names with '/', which match the escaped names of the Verilog netlists only with the timer's own
+# divider left at '/': set to '|', the top's file matched none of its nets.
 proc read_parasitics {} {
     if {![llength $::spefs]} return
     lassign $::spefs top lane
     foreach {file path} [list $top "" $lane u_lane0 $lane u_lane1 $lane u_lane2 $lane u_lane3] {
-        set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-        if {$divider eq ""} {
-            fail "$::mode $::corner: $file declares no divider"
-        }
-        sta::set_path_divider $divider
         if {$path eq ""} {
             read_spef $file
         } else {
             read_spef -path $path $file
         }
-        sta::set_path_divider /
     }
 }
 read_parasitics
@@ -106,7 +103,19 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_parasitics
 if {[llength $spefs]} {
-    report_parasitic_annotation > $work/flat_timing_${mode}_${corner}_annotation.txt
+    set report $work/flat_timing_${mode}_${corner}_annotation.txt
+    report_parasitic_annotation > $report
+    # a few drivers load no wire (ties, unloaded outputs: 16 in the first run on final netlists); more means that
+    # names failed to match
+    set text [read [set channel [open $report]]]
+    close $channel
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        fail "$mode $corner: cannot read $report"
+    }
+    if {$unannotated > 100 || $partial > 0} {
+        fail "$mode $corner: $unannotated drivers without parasitics and $partial partly without, see $report"
+    }
 } else {
     puts "flat_timing: note  $mode $corner: no parasitics read, wires are not counted"
 }

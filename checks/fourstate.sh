@@ -8,16 +8,23 @@ fail() {
 
 work=build/checks
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+cells=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
     $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 mkdir -p $work || fail "cannot create $work"
 for tool in yosys iverilog vvp python3; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in $models; do
+for file in $cells $models; do
     [ -f "$file" ] || fail "missing model $file"
 done
+
+# Flops and latches get a clock-to-Q of 10 ps in simulation. With none, a flop clocked through a longer buffer chain
+# than the flop driving it takes that flop's new value in the same step, and bits are lost behind the clock tree.
+awk '/^module sg13g2_(s?df|dl[lh])/ { sequential = 1 } /^endmodule/ { sequential = 0 }
+    sequential { sub(/buf \(Q/, "buf #0.01 (Q") } { print }' $cells > $work/fourstate_cells.v
+grep -q "buf #0.01 (Q" $work/fourstate_cells.v || fail "no flop outputs to delay in $cells"
 
 # design files: the RTL of the design file by default, or the netlists given
 if [ $# -eq 0 ]; then
@@ -50,7 +57,7 @@ fi
 
 rm -f $work/fourstate.vvp
 # the kit's cell models carry specify paths that Icarus skips with a notice
-iverilog -g2012 -o $work/fourstate.vvp -s fourstate_tb checks/fourstate_tb.sv $models "${sources[@]}" \
+iverilog -g2012 -o $work/fourstate.vvp -s fourstate_tb checks/fourstate_tb.sv $work/fourstate_cells.v $models "${sources[@]}" \
     2>&1 | grep -v "sorry: ifnone with an edge-sensitive path" > $work/fourstate_compile.log
 [ -s $work/fourstate.vvp ] && ! grep -qi "error" $work/fourstate_compile.log \
     || fail "iverilog cannot compile the bench, see $work/fourstate_compile.log"

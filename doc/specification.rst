@@ -492,7 +492,9 @@ and the fast corner. Uncertainty is 0.2 ns for setup and 0.05 ns for hold.
 
 In ``func`` both clocks run at their functional periods and are asynchronous.
 ``test_mode`` and ``scan_en`` are 0 by case analysis. In ``capture`` and ``shift``
-both clocks run at 50 ns, ``test_mode`` is 1, and ``scan_en`` is 0 and 1.
+both clocks run at 50 ns, ``test_mode`` is 1, and ``scan_en`` is 0 and 1. The tester
+holds ``rst_n`` and ``ring_rst_n`` high in both, and applies a reset only while both
+clocks are stopped, so the reset bypasses carry no timed transition in the test modes.
 
 Port budgets count from the mean clock arrival at the port registers:
 

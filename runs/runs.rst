@@ -26,16 +26,18 @@ lane-eco-5                3f93554  ECO round 3   +0.011    0.00      +0.032     
 lane-eco-6                a4c2c05  ECO round 3   +0.011    0.00      +0.032     0         0    n/a             455,117
 top-groute-2b             513cf23  global route  -0.93     -17.6     -0.24      0         n/a  n/a             n/a
 top-route-1 (failed)      3b71578  detail route  -1.13     -22.9     -0.29      0         0    n/a             n/a
-top-route-3 (stopped)     a4c2c05  detail route  -0.63     -16.1     -0.39      0         n/a  n/a             n/a
+top-route-3               d11f8d9  detail route  -0.12     -0.44     +0.03      0         0    30,236          716,262
+top-eco-1                 d11f8d9  ECO round 1   -0.980    -16.98    -0.066     0         0    30,623          729,804
 top-route-4 (boxed)       a4c2c05  detail route  n/a       n/a       n/a        0         0    n/a             n/a
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
-top_groute_2.rst, lane_eco_3.rst, top_route_1.rst.
+top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst.
 
 lane-eco-5 and lane-eco-6 slack is sign-off's own (signoff run on each; lane-eco-6 is the run of
-record in runs/signoff.csv). top-route-1 and top-route-3 slack is on global routes, before
-extraction. top-route-4 left 20 antenna nets (check_antennas) and 0 router violations; it was not
+record in runs/signoff.csv). top-route-1 slack is on global routes, before extraction; top-route-3 slack is
+on the extracted route in func, before the ECO. top-eco-1 slack is sign-off's own
+(timing groups only, on its database). top-route-4 left 20 antenna nets (check_antennas) and 0 router violations; it was not
 extracted or timed.
 
 Slack from lane-cts-1 on is after extraction of the routed or estimated wires; lane-route-1 is

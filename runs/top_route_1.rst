@@ -37,8 +37,8 @@ Same flow with six antenna rounds. In antenna round 2 the router stayed at
 40 minutes at 340% CPU and 7 GB, and was stopped. The lane was rebuilt meanwhile
 (run lane-eco-6), so the top was started again from synthesis.
 
-top-route-3 (stopped)
----------------------
+top-route-3
+-----------
 
 On the lane views of run lane-eco-6: lane clock pins at 1.844 ns, lane registers
 at 4.107 ns, top registers at 4.149 ns after 5 delay cells; 1,297 buffers on the
@@ -47,16 +47,16 @@ route: 4,822,776 um, no overflow, 214 then 38 antenna violations (553 and 79
 diodes), WNS -0.63 ns and hold -0.39 ns on global routes.
 
 Detailed route: 28,567 ... 0 violations in the first route, then antenna rounds of
-140, 20 and 11 nets; in round 3 the router again stayed at ``Completing 90% with
-22 violations`` of its third guide-tile iteration, for 15 minutes at 370% CPU,
-and was stopped (log build/bogda_pss/logs/5_route_hung.log).
+140, 20, 11 and 1 nets. The router stayed at ``Completing 90% with 22
+violations`` of one iteration for a long time, and the run was taken for hung; it
+went on and finished, as runs/top_eco_1.rst records.
 
 top-route-4 (time-boxed)
 ------------------------
 
-flow/bogda_pss/detail_route_boxed.tcl, run by hand on the global route of
+A time-boxed script (since removed), run by hand on the global route of
 top-route-3 with 10 threads and not part of ``make``: the first route, one
 antenna round, a second route, fill, and the database saved whatever is left, so
 that the top could be taken to GDS and sign-off in this session. Its figures
-follow in runs/runs.rst. The database carries no stage key, so the next ``make``
-routes the top again with its own stage.
+follow in runs/runs.rst. It was saved over the database of top-route-3, whose
+stage key it then carried, so the stage was run again (run top-route-5).

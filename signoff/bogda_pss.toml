@@ -68,7 +68,7 @@ reason = "status bits into the ring's capture, each through its own two-flop syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.chain", "scan_out"]
+from = ["u_ring.chain"]
 reason = "the chain is stationary by the host rule while the copy strobe, which follows the synchronized request, loads the active configuration"
 
 [[crossing]]
@@ -82,13 +82,6 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_clock_control.u_ring_reset.stable"]
 reason = "the synchronized ring reset clears the clk side of the handshake, whose input is 0 at its release"
-
-# test modes: test_mode bypasses the reset synchronizers
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["ring_rst_n", "rst_n"]
-reason = "in capture the reset synchronizers are bypassed by test_mode, so the resets are held static by the tester"
 
 # the chip's feed: five points per rail on TopMetal2 along the horizontal centerline, x = (2i + 1) W/10,
 # on each rail's strap nearest the centerline of the 6,486.72 x 1,081.08 um die

@@ -18,6 +18,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# the tester holds both resets high in capture and shift and applies a reset only while both clocks are stopped,
+# so the reset bypass of test_mode carries no timed transition in these modes
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -8,23 +8,148 @@ set_thread_count $num_threads
 
 load_stage 5_route {slow fast}
 extract_saved 5_route
-read_parasitics $out/5_route {slow fast}
+set parasitics_stem $out/5_route
+read_parasitics $parasitics_stem {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 report_timing_summary $out/reports/eco_before_func.txt
-unset_case_analysis [get_ports {scan_en test_mode}]
-report_timing_summary $out/reports/eco_before.txt
 
-# One round of repair on the extracted layout if it misses setup, hold, a limit or the clock slew, as in the lane
-# (one, since each round on the top reroutes for about 15 minutes with its antenna rounds):
-# sign-off's 150 ps at the typical corner is about 190 ps at the slow corner loaded here.
+# The top is repaired in func, with test_mode and scan_en held at 0 by the SDC. With both free, the reset bypass
+# of test_mode put ring_rst_n, with its 25 ns input delay, on a 7.142 ns bound to clk registers: setup repair then
+# spent its rounds on that path (-21.5 ns) and left func at -0.98 ns (run top-eco-1). The scan multiplexers' SCD
+# pins keep their hold checks in func, so hold repair still sees the shift paths.
+
+# Strong drivers on failing setup paths: a cell that takes over 0.5 ns to drive its net gets a sg13g2_buf_8
+# beside it, or becomes one if it is a weaker buffer. Setup repair only sizes and swaps pins, and the band's long
+# wires were left behind 1.1 to 1.8 ns stages of a nand3_1 and of fanout buffers (run top-eco-1 and its probes).
+# Hold cells keep their delay.
+proc buffer_slow_stages {} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set drivers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output" && $arrival - $previous > 0.5} {
+                set name [get_full_name $pin]
+                if {$name ni $drivers} {
+                    lappend drivers $name
+                }
+            }
+            set previous $arrival
+        }
+    }
+    set count 0
+    foreach name $drivers {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match sg13g2_dlygate* $master]
+                || $master in {sg13g2_buf_8 sg13g2_buf_16} || [[$iterm getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {[string match sg13g2_buf_* $master]} {
+            replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+            puts "eco: [$inst getName] ($master) made a sg13g2_buf_8"
+        } else {
+            set label "slow_[incr count]"
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $name]] \
+                -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name $label -net_name ${label}_net
+            puts "eco: $name ($master) buffered"
+        }
+    }
+    return [llength $drivers]
+}
+
+# the clock gate at the root of a clock tree net, or "" where buffers lead back to the clk port alone
+proc clock_gate_above {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# The clock tree stage taps the delay line's early clock from any tree net of the right arrival, and took a net
+# behind the ring's copy gate, so the SRAM was clocked only during a ring update and failed BIST in the flat
+# netlist simulation. The buffer is moved to the ungated clk net nearest in arrival and place.
+proc retap_delay_line {} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst delay_line_clock_buffer]
+    set input [$buffer findITerm A]
+    set gate [clock_gate_above [$input getNet]]
+    if {$gate eq ""} {
+        return 0
+    }
+    set target [get_property [sta::find_pin [$input getName]] arrival_max_rise]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    lassign [$buffer getLocation] x y
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $inst eq $buffer} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8} continue
+        if {[clock_gate_above $net] ne ""} continue
+        set arrival [get_property [sta::find_pin [[$inst findITerm X] getName]] arrival_max_rise]
+        if {$arrival eq ""} continue
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / $micron}]
+        set cost [expr {abs($arrival - $target) + $distance / 1000.0}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $arrival $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no ungated clk net for delay_line_clock_buffer"
+    }
+    lassign $best cost net arrival distance
+    set old [[$input getNet] getName]
+    $input disconnect
+    $input connect $net
+    puts [format "eco: delay_line_clock_buffer moved from %s (behind %s) to %s, %.3f ns for %.3f ns, %.0f um away" \
+        $old [$gate getName] [$net getName] $arrival $target $distance]
+    return 1
+}
+
+# No useful skew at the top: a delay cell driving one clock pin has 217 ps of slew at the typical corner, over
+# sign-off's 150 ps (6 pins in run top-eco-1). The round's first edits mend the delay line's clock tap and buffer
+# slow stages instead.
+proc capture_skew {margin} {
+    retap_delay_line
+    return [buffer_slow_stages]
+}
+
+# The electrical repair leaves placement estimates loaded, on which the round's last setup and hold repairs ran:
+# they read setup 0.63 ns better than extraction and put 26 hold buffers on lane-to-select paths that extraction
+# then showed 0.65 ns short of setup (a probe on the database of run top-eco-1). The extracted parasitics are read
+# again after it, so that only the nets that the round changed keep their estimates.
+rename repair_electrical repair_electrical_estimated
+proc repair_electrical {clock_slew_limit} {
+    repair_electrical_estimated $clock_slew_limit
+    read_parasitics $::parasitics_stem {slow fast}
+}
+
+# Up to two rounds: the first round's hold and fanout repairs run on placement estimates, and the extracted
+# layout then showed hold misses between gated branches (-0.066 ns) and fanout buffers of 1 mm wires at 2.7 ns
+# of slew (run top-eco-1), which a second round repairs on extracted wires. Sign-off's 150 ps clock slew at the
+# typical corner is about 190 ps at the slow corner loaded here.
 set clock_slew_limit 0.19
-for {set round 1} {$round <= 1 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
+for {set round 1} {$round <= 2 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
         || [electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]])} {incr round} {
     repair_routed $hold_margin $out/reports/eco_drc.rpt $clock_slew_limit
     save_stage eco_$round
     extract_saved eco_$round
-    read_parasitics $out/eco_$round {slow fast}
+    set parasitics_stem $out/eco_$round
+    read_parasitics $parasitics_stem {slow fast}
     report_timing_summary $out/reports/eco_round_$round.txt
 }
 check_supplies 1
