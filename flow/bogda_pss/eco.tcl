@@ -144,7 +144,8 @@ proc repair_electrical {clock_slew_limit} {
 # typical corner is about 190 ps at the slow corner loaded here.
 set clock_slew_limit 0.19
 for {set round 1} {$round <= 2 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
-        || [electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]])} {incr round} {
+        || [electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]]
+        || [clock_gate_above [[[[ord::get_db_block] findInst delay_line_clock_buffer] findITerm A] getNet]] ne "")} {incr round} {
     repair_routed $hold_margin $out/reports/eco_drc.rpt $clock_slew_limit
     save_stage eco_$round
     extract_saved eco_$round
