@@ -26,7 +26,7 @@ lane-eco-5                3f93554  ECO round 3   +0.011    0.00      +0.032     
 lane-eco-6                a4c2c05  ECO round 3   +0.011    0.00      +0.032     0         0    n/a             455,117
 top-groute-2b             513cf23  global route  -0.93     -17.6     -0.24      0         n/a  n/a             n/a
 top-route-1 (failed)      3b71578  detail route  -1.13     -22.9     -0.29      0         0    n/a             n/a
-top-route-3               d11f8d9  detail route  -0.12     -0.44     +0.03      0         0    30,236          716,262
+top-route-3               d11f8d9  detail route  -1.08     -25.37    -0.26      0         0    30,236          716,262
 top-eco-1                 d11f8d9  ECO round 1   -0.980    -16.98    -0.066     0         0    30,623          729,804
 top-route-4 (boxed)       a4c2c05  detail route  n/a       n/a       n/a        0         0    n/a             n/a
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========

@@ -61,8 +61,9 @@ Causes read from the paths and the database:
 
 - The func setup path runs through ``fanout13173`` (``sg13g2_buf_2``, 348 fF,
   0.80 ns) and ``fanout13172`` (``sg13g2_buf_1``, 0.71 ns), which the round's
-  ``repair_design`` inserted on placement estimates; before the round func read
-  -0.12 ns.
+  ``repair_design`` inserted on placement estimates. Before the round the
+  extracted route read -1.08 ns in func (TNS -25.4 ns, hold -0.26 ns), so the
+  round gained 0.1 ns.
 - ``fanout13150`` (``sg13g2_buf_1``) at x = 2,225 um drives ``place10118`` at
   x = 3,813 um: a fanout buffer of the same repair on a 1.6 mm wire.
 - The 217 ps clock pins are driven by the useful-skew delay cells
