@@ -138,15 +138,16 @@ proc repair_electrical {clock_slew_limit} {
     read_parasitics $::parasitics_stem {slow fast}
 }
 
-# Up to two rounds: the first round's hold and fanout repairs run on placement estimates, and the extracted
-# layout then showed hold misses between gated branches (-0.066 ns) and fanout buffers of 1 mm wires at 2.7 ns
-# of slew (run top-eco-1), which a second round repairs on extracted wires. Sign-off's 150 ps clock slew at the
-# typical corner is about 190 ps at the slow corner loaded here.
+# Up to three rounds. The first repairs limits, fanout and the clock as well, on placement estimates for the nets
+# it makes. Its fanout buffers drive the band's long wires as sg13g2_buf_1 (1.5 to 1.7 ns a stage once extracted),
+# and a second round of the same kind made new ones: -1.78 ns after the first round, -2.15 ns after the second
+# (run top-eco-2). The later rounds repair timing alone on extracted wires, where the slow stages are seen.
+# Sign-off's 150 ps clock slew at the typical corner is about 190 ps at the slow corner loaded here.
 set clock_slew_limit 0.19
-for {set round 1} {$round <= 2 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
-        || [electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]]
+for {set round 1} {$round <= 3 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
+        || ($round == 1 && ([electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]]))
         || [clock_gate_above [[[[ord::get_db_block] findInst delay_line_clock_buffer] findITerm A] getNet]] ne "")} {incr round} {
-    repair_routed $hold_margin $out/reports/eco_drc.rpt $clock_slew_limit
+    repair_routed $hold_margin $out/reports/eco_drc.rpt [expr {$round == 1 ? $clock_slew_limit : ""}]
     save_stage eco_$round
     extract_saved eco_$round
     set parasitics_stem $out/eco_$round
