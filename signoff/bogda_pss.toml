@@ -36,10 +36,10 @@ name = "shift"
 sdc = ["constraints/bogda_pss/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "pss_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement, and the inferred clock gates get their test enable from test_mode in the floorplan"
+reason = "scan chains are stitched after global placement, through the top's flops and a lockup latch into each lane's chain inputs, and the inferred clock gates get their test enable from test_mode in the floorplan"
 
 # scan ports in func: scan_en is 0, so they only see the chain ends' functional flops; chains 12 to 15 hold the
 # ring_clk flops and get the ring ports' budget
@@ -55,6 +55,12 @@ modes = ["func"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 2.9]
 
+# lockup latches where a chain passes from the top's clk flops into a lane's chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch between the top's segment and the lane's chain on each of chains 0 to 11, so that a shift tolerates the clock skew between the levels"
+
 # crossings between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
@@ -68,8 +74,8 @@ reason = "status bits into the ring's capture, each through its own two-flop syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.chain"]
-reason = "the chain is stationary by the host rule while the copy strobe, which follows the synchronized request, loads the active configuration"
+from = ["u_ring.chain", "u_ring.elec_*_net*"]
+reason = "the chain (with a chain bit that the ECO buffered, elec_*) is stationary by the host rule while the copy strobe, which follows the synchronized request, loads the active configuration"
 
 [[crossing]]
 scheme = "reset"

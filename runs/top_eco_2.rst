@@ -1,0 +1,92 @@
+Top ECO in func: runs top-route-5, top-eco-2 and top-eco-3
+============================================================
+
+All at 8 threads on the lane views of run lane-eco-6.
+
+top-route-5
+-----------
+
+The detailed route stage again from the global route of top-route-3 (commit
+f062210, same inputs): the same sequence of 140, 20, 11, 1 and 0 antenna nets and
+the same 49-minute iteration in antenna round 2, ``5_route: 5015.22 s elapsed``.
+The stage repeats at a fixed thread count.
+
+Probes on the database of top-eco-1
+-----------------------------------
+
+The new ECO script was first run by hand on the database of top-eco-1, in a
+scratch folder, to judge its rounds before the stage.
+
+============================================  =============  ==============  ============
+Probe                                         WNS after (ns)  TNS after (ns)  Hold (ns)
+============================================  =============  ==============  ============
+func case analysis, round 1                   -0.65          -14.3           +0.02
+and round 2 of the same kind                  -0.79          -15.7           +0.03
+with extracted parasitics re-read, round 1    -0.48          -0.82           -0.01
+and round 2                                   -0.47          -0.48           +0.03
+============================================  =============  ==============  ============
+
+With placement estimates loaded after the electrical repair, the round's last
+hold repair put 26 hold buffers on lane-to-select paths, and the estimates read
+setup 0.63 ns better than extraction on the same database. Re-reading the
+extracted parasitics after that repair left 2 hold endpoints to fix instead of
+30. The rest sat behind ``u_clock_control/_205_`` (``sg13g2_nand3_1``, 165 fF,
+1.80 ns), which sizing cannot mend, so a slow-stage buffer step was added.
+
+The flat BIST simulation of the top-eco-1 netlists failed on the delay-line
+SRAM (``BIST_FAIL`` bit 0): the clock tree stage had tapped its early clock from
+``clknet_3_3_0_u_ring/_0036_``, behind the ring's copy gate ``u_ring/_0077_``,
+so the SRAM saw clock edges only during a ring update. The ECO now moves the tap
+to an ungated ``clk`` net (``delaynet_93_clk``, 3.215 ns against 3.382 ns, 49 um
+away); ``checks/bist_flat.sh`` then passes on all nine macros on the netlist of
+top-eco-2. The tap is chosen in the clock tree stage by arrival and distance
+alone, and that stage is left as it is until the top is rebuilt.
+
+top-eco-2 (two rounds with electrical repair)
+---------------------------------------------
+
+Commit 1ea7288. Before the ECO the extracted route read -1.08 ns in func. Round 1
+took the delay line's tap, 29 slow stages (buffers beside weak gates or buffers
+made ``sg13g2_buf_8``), setup sizing, 85 hold buffers, 46 fanout buffers::
+
+    0* | ... | -1.231 | -3.9 | -25.9 | 77 | u_select/_11702_/D
+    final | ... | -0.343 | -1.2 | -0.6 | 3 | u_select/_11702_/D
+
+After extraction round 1 read -1.78 ns, and round 2 -2.15 ns. In both, the worst
+path runs through a fanout buffer that the round's ``repair_design`` made on
+placement estimates::
+
+    0.346   2.183   1.519   6.280 ^ fanout13160/X (sg13g2_buf_1)      round 1
+    0.355   2.239   1.678   7.816 ^ fanout13213/X (sg13g2_buf_1)      round 2
+
+The lane sums fan out over about 1.7 mm of the band to the select unit, which
+placement spread along it. Sign-off on this database (probe run, own output
+folder) passed placement, antenna, grid, routing, LVS, parasitics, corners,
+gatesim, power, constrained, exceptions and sdc, and hold in every mode. It
+failed:
+
+=================  ============================================================
+Check              Figure
+=================  ============================================================
+slack              setup/func/slow -2.151 ns, 48 endpoints, 46.9 ns in all
+electrical         fanout13213/X 354.7 fF (limit 300)
+clocks             port skew 0.572 ns at u_row_header/_2179_/CLK (limit 0.5);
+                   clock-pin slew 219 ps at typical on 14 pins (limit 150)
+ir                 VDD 4.74% (limit 0.6) at x = 30 um, VSS 2.46%
+structure          12 lockup latches not listed
+crossings          a ring chain bit renamed by the ECO's buffer (elec_3_net13102)
+equiv              12 lane scan inputs rewired by scan stitching, not listed
+=================  ============================================================
+
+The 14 slow clock pins hang on leaf nets whose sinks are spread over 1.3 mm
+(``clknet_leaf_5_u_select/_05649_``: sinks from x = 1,877 to 3,162 um), which
+the round's clock repair does not split, since they have fewer than 9 sinks.
+The IR drop is worst at the die's west end, 648 um from the nearest feed point:
+the TopMetal2 straps run east-west and only the centerline pair is fed, so the
+drop is a grid fault of the floorplan stage and cannot be mended by an ECO.
+
+top-eco-3 (one round with electrical repair, two on timing alone)
+-----------------------------------------------------------------
+
+Commit bafd74d. The later rounds skip the electrical repair, so that the slow
+stages and sizing work on extracted wires only.
