@@ -26,17 +26,16 @@ foreach library $libraries {
 read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design bogda_pss
-set lanes [lsort [lmap inst [get_cells u_lane*] {get_full_name $inst}]]
+# by reference, since the clock tree puts buffers named u_laneN_clock_buffer beside the lanes
+set lanes [lsort [lmap inst [get_cells -filter "ref_name == pss_lane" *] {get_full_name $inst}]]
 if {$lanes ne {u_lane0 u_lane1 u_lane2 u_lane3}} {
     fail "the top holds the lanes $lanes, u_lane0 to u_lane3 expected"
 }
 
-# parasitics where the layout has been extracted, each file read with its own divider
+# Parasitics where the layout has been extracted. The files declare '|' as their divider and keep the flattened
+# names with '/', which match the escaped names of the Verilog netlists only with the timer's divider left at '/'.
 proc read_parasitics {file args} {
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-    sta::set_path_divider $divider
     read_spef {*}$args $file
-    sta::set_path_divider /
 }
 set parasitics "none"
 if {[info exists ::env(SPEF_TOP)] && $::env(SPEF_TOP) ne ""} {
@@ -50,6 +49,18 @@ if {[info exists ::env(SPEF_TOP)] && $::env(SPEF_TOP) ne ""} {
         read_parasitics $::env(SPEF_LANE) -path $lane
     }
     set parasitics "$::env(SPEF_TOP), $::env(SPEF_LANE)"
+
+    # a few drivers load no wire (ties, unloaded outputs); more means that names failed to match
+    set report build/checks2/power_$::env(RUN)_annotation.txt
+    report_parasitic_annotation > $report
+    set text [read [set channel [open $report]]]
+    close $channel
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+        fail "cannot read $report"
+    }
+    if {$unannotated > 100} {
+        fail "$unannotated drivers without parasitics, see $report"
+    }
 }
 
 set ::clock_tree_built 1

@@ -29,15 +29,19 @@ top-route-1 (failed)      3b71578  detail route  -1.13     -22.9     -0.29      
 top-route-3               d11f8d9  detail route  -1.08     -25.37    -0.26      0         0    30,236          716,262
 top-eco-1                 d11f8d9  ECO round 1   -0.980    -16.98    -0.066     0         0    30,623          729,804
 top-route-4 (boxed)       a4c2c05  detail route  n/a       n/a       n/a        0         0    n/a             n/a
+top-route-5               f062210  detail route  -1.08     -25.37    -0.26      0         0    30,236          716,262
+top-eco-2                 1ea7288  ECO round 2   -2.151    -46.89    +0.03      0         0    n/a             n/a
+top-eco-3                 bafd74d  ECO round 3   -0.214    -0.31     +0.03      0         0    30,541          721,182
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
-top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst.
+top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst, top_eco_2.rst.
 
 lane-eco-5 and lane-eco-6 slack is sign-off's own (signoff run on each; lane-eco-6 is the run of
 record in runs/signoff.csv). top-route-1 slack is on global routes, before extraction; top-route-3 slack is
-on the extracted route in func, before the ECO. top-eco-1 slack is sign-off's own
-(timing groups only, on its database). top-route-4 left 20 antenna nets (check_antennas) and 0 router violations; it was not
+on the extracted route in func, before the ECO, as is top-route-5's. top-eco-1,
+top-eco-2 and top-eco-3 slack is sign-off's own (timing groups only for top-eco-1,
+a probe run for top-eco-2, the run of record for top-eco-3). top-route-4 left 20 antenna nets (check_antennas) and 0 router violations; it was not
 extracted or timed.
 
 Slack from lane-cts-1 on is after extraction of the routed or estimated wires; lane-route-1 is

@@ -90,3 +90,31 @@ top-eco-3 (one round with electrical repair, two on timing alone)
 
 Commit bafd74d. The later rounds skip the electrical repair, so that the slow
 stages and sizing work on extracted wires only.
+
+==========  ===========  ============  ==========
+Round       WNS (ns)     TNS (ns)      Hold (ns)
+==========  ===========  ============  ==========
+before      -1.08        -25.37        -0.26
+1           -1.78        -29.58        -0.06
+2           -0.60        -1.69         +0.03
+3           -0.21        -0.31         +0.03
+==========  ===========  ============  ==========
+
+Figures after each round are the flow's own on the round's extraction, at the
+slow corner in func. Round 2 made ``fanout13160`` and ``fanout13159`` (the
+``sg13g2_buf_1`` stages of round 1) ``sg13g2_buf_8``; rounds 2 and 3 added 30
+hold buffers and rerouted 120 and 32 nets. The stage took 2,453 s. The result
+is 30,541 cells and 721,182 um2 of standard cells.
+
+The sign-off run of record on this database (``signoff run
+signoff/bogda_pss.toml --record``) gave setup -0.214 ns at the slow corner in func
+on 2 of 17,616 endpoints (``u_lane0/sum_data[114]`` to ``u_select/_11817_/D``,
+TNS -0.307 ns), hold met in every mode, and LVS, equivalence, gate simulation,
+crossings, routing, antenna, grid and power passing. Left open: IR drop (VDD
+4.74%), electrical (18 slew and 6 capacitance pins on round-1 fanout buffers,
+worst ``fanout13134/X`` 436.8 fF), clocks (port skew 0.574 ns, 5 clock pins at
+219 ps) and the RTL comparison of the select tree.
+
+The first round's electrical repair still makes these fanout buffers; the later
+rounds leave limits alone, so the electrical misses stand. A fourth round and a
+clock repair that splits leaf nets by distance were not run.

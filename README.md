@@ -11,22 +11,30 @@ partition `pss_lane` (8 hypotheses and two 256x64 SRAMs each) and a 256x16
 two-port SRAM delay line.
 
 The design is **not signed off**. The RTL is frozen, the reference model and the
-testbench are complete at full size, and the lane is routed to GDS: its sign-off
-run passes 26 checks including setup (+0.011 ns), hold (+0.032 ns), DRC, LVS, IR
-drop, power, equivalence and gate simulation, with two clock pins at 159 ps and
-one SRAM output at 64.21 fF still open. The top level is placed, clock-tree built
-and routed in detail by a time-boxed script (0 router violations, 20 antenna
-nets) but has no extraction, GDS or sign-off run yet (see Status).
+testbench are complete at full size, and both levels are routed to GDS by `make`.
+The lane's sign-off run passes 26 checks including setup (+0.011 ns), hold
+(+0.032 ns), DRC, LVS, IR drop, power, equivalence and gate simulation, with two
+clock pins at 159 ps and one SRAM output at 64.21 fF still open. The top's
+sign-off run (run top-eco-3) passes hold in every mode, LVS, equivalence, gate
+simulation, crossings, routing and antennas, and misses setup by 0.214 ns on 2
+endpoints, static IR drop (4.74% against 0.6%, a power grid fault), clock-pin
+slew and port skew on a few pins, slew and capacitance on first-round fanout
+buffers, and the RTL comparison of the select tree (see Status).
 
 ![Routed lane partition pss_lane, 1,602 x 775 um (run lane-eco-6)](doc/images/pss_lane_layout.png)
 
-![Top bogda_pss after the time-boxed detailed route of run top-route-4, 6,487 x 1,081 um; not signed off](doc/images/bogda_pss_layout.png)
+![Routed top bogda_pss after the ECO of run top-eco-3, 6,487 x 1,081 um; not signed off](doc/images/bogda_pss_layout.png)
+
+![Routing congestion of the top's global route (run top-route-3)](doc/images/bogda_pss_congestion.png)
 
 ## Targets and results
 
 Figures name their run; runs are listed in runs/runs.rst with a record of each.
 The lane's sign-off figures are from `signoff run signoff/pss_lane.toml --record` on
 the lane of run lane-eco-6 (commit a4c2c05; runs/signoff.csv, recorded at d11f8d9).
+The top's are from `signoff run signoff/bogda_pss.toml --record` on the top of run
+top-eco-3 (commit bafd74d), and the own checks ran on the final netlists and
+parasitics of those two sign-off runs.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -36,17 +44,23 @@ the lane of run lane-eco-6 (commit a4c2c05; runs/signoff.csv, recorded at d11f8d
 | Lane setup, slow corner, 140 MHz | slack at least 0 | +0.011 ns | lane sign-off, lane-eco-6 | met, thin margin |
 | Lane hold, slow and fast | slack at least 0 | +0.032 ns | lane sign-off, lane-eco-6 | met |
 | Lane electrical and clock-pin slew | Liberty limits, 150 ps | SRAM 1 A_DOUT[13] 64.21 fF (limit 64); 2 clock pins at 159.1 ps | lane sign-off, lane-eco-6 | open |
-| Insertion delay, both levels | at most 4.6 ns | 4.107 ns to the lane registers by the top tree and the lane view (not measured flat) | top-route-3 | open: not flat |
+| Insertion delay, both levels | at most 4.6 ns | 4.754 ns flat (u_delay_collar/_085_/CLK) | checks/flat_timing.tcl on top-eco-3 | missed |
 | Lane utilization | 52% after routing | 52.8% | checks/floorplan.tcl on lane-eco-6 | missed by 0.8 points |
 | Lane DRC, LVS, antenna | clean | clean | lane sign-off, lane-eco-6 | met |
 | Lane static IR drop | 1.0% | pass (pin-fed) | lane sign-off, lane-eco-6 | met |
 | Channels between lanes | at most 25 um | 20.16 um | top-place-2 | met at placement |
 | Strip aspect | 6:1 | 6.00:1 (6,486.72 x 1,081.08 um) | top-place-2 | met at placement |
-| Top static IR drop | 0.6% | | | open: top not routed |
-| Clock gating | at least 92% of flops | 93.6% | checks/gating.py on the synthesized netlists | open: final netlists |
+| Top setup, slow corner, 140 MHz | slack at least 0 | -0.214 ns on 2 endpoints | top sign-off, top-eco-3 | missed |
+| Top hold, every mode, slow and fast | slack at least 0 | met | top sign-off, top-eco-3 | met |
+| Top LVS, antenna, routing, equivalence | clean | clean | top sign-off, top-eco-3 | met |
+| Top static IR drop | 0.6% | VDD 4.74%, VSS 2.46% | top sign-off, top-eco-3 | missed: grid |
+| Flat timing, both levels | slack at least 0 | func setup -0.543 ns, hold -0.030 ns at the fast corner | checks/flat_timing.tcl on top-eco-3 | missed |
+| Clock gating | at least 92% of flops | 93.6% | checks/gating.py on the final netlists of top-eco-3 | met |
 | Idle power | at most 15% of full load, no SRAM enabled | 0.6%, no SRAM enabled | checks/power.sh on placed netlists | open: final netlists |
 | Partial load power | at most 65% of full load | 57.1% | checks/power.sh on placed netlists | open: final netlists |
-| BIST on all nine macros | pass in final-netlist simulation | passes on placed netlists | checks/bist_flat.sh | open: final netlists |
+| BIST on all nine macros | pass in final-netlist simulation | pass | checks/bist_flat.sh on top-eco-3 | met |
+| Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | checks/scan_shift.sh on top-eco-3 | met |
+| Four-state, control outputs known after reset | no unknown | scan_out unknown until loaded | checks/fourstate.sh on top-eco-3 | missed |
 
 ## Build and test
 
@@ -84,30 +98,44 @@ content of its inputs changes.
 
 ## Status
 
-Figures here are from commit a4c2c05 and the runs named; runs/runs.rst lists them.
+Figures here are from commit bafd74d (the top) and a4c2c05 (the lane) and the runs
+named; runs/runs.rst lists them with a record of each.
 
 Closed: specification, interface and review table; reference model and cases;
 RTL at full size, frozen at commit e9d211e; testbench passing every run at both
-levels, with coverage and mutants; the lane routed to GDS with its ECO in place
-(useful skew at capture registers, buffers beside drivers of extracted limit
-misses, hold on extracted parasitics, scan ports buffered), setup and hold met in
-its sign-off run, 26 checks passing (runs/lane_eco_3.rst); the top's scan_in
-constraint for the ring_clk chains mended in every mode; the top's global route
-without detours through the lane channels (runs/top_groute_2.rst).
+levels, with coverage and mutants; both levels routed to GDS by `make`, with an
+ECO stage at each level. The lane's sign-off run passes 26 checks, with setup and
+hold met (runs/lane_eco_3.rst). The top's ECO (runs/top_eco_2.rst) repairs in func
+with the SDC's case analysis, buffers slow stages on failing paths, and moves the
+delay line's early clock off the ring's copy gate, where the clock tree stage had
+tapped it. The top's sign-off run passes hold in every mode, LVS, equivalence,
+gate simulation, crossings, routing, antenna, grid, power, mutants and coverage.
+The flat BIST on all nine SRAMs, the scan shift through all 16 chains, clock
+gating (93.6%) and the top's floorplan checks pass on the final netlists.
 
-Open:
+Open, each with its figure in signoff/pending:
 
-- Lane: two clock pins at 159.1 ps against 150 ps at typical and SRAM 1 A_DOUT[13]
-  at 64.21 fF against 64 fF; utilization 52.8% against 52%.
-- Top: the make stage of the detailed route hung twice inside an antenna round
-  (runs/top_route_1.rst). A time-boxed route by hand,
-  flow/bogda_pss/detail_route_boxed.tcl (not part of make), reached 0 router
-  violations with 20 antenna nets left. The top has no ECO, extraction, GDS or
-  sign-off run, so its timing, IR drop, DRC and LVS are not judged; on global
-  routes before any repair it read WNS -0.63 ns and hold -0.39 ns.
-- The project's own checks on the final netlists (flat timing, insertion delay,
-  power, scan shift, BIST, gating, four-state on final netlists) wait for the top's
-  sign-off run, which writes the top's final netlist and parasitics. They pass on
-  placed netlists (CI and earlier runs).
+- Top setup -0.214 ns on 2 lane-to-select endpoints. The lane sums fan out over
+  about 1.7 mm of the band to the select unit, which placement spread along it.
+- Top static IR drop 4.74% (VDD) against 0.6% at the die's west end. Only the
+  centerline pair of the east-west TopMetal2 straps is fed, so the floorplan's
+  grid needs more feed paths; an ECO cannot mend it.
+- Top electrical (18 slew and 6 capacitance pins on fanout buffers of the first
+  ECO round) and clocks (port skew 0.574 ns at one register, 5 clock pins at
+  219 ps on leaf nets spread over 1.3 mm).
+- Top RTL comparison: 461 registers of the select tree and refine unit are not
+  matched to the RTL after synthesis removed constant index bits; equivalence to
+  the synthesized netlist and gate simulation pass.
+- Flat timing: func setup -0.543 ns (a top-to-lane path that the lane's input
+  budget hides), hold -0.030 ns at pixel inputs, insertion delay 4.754 ns flat
+  against 4.6 ns.
+- Four-state simulation of the final netlists: scan_out is unknown after reset
+  until the chain-end flops, which have no reset, are loaded.
+- Lane: two clock pins at 159.1 ps against 150 ps and SRAM 1 A_DOUT[13] at
+  64.21 fF against 64 fF; utilization 52.8% against 52%.
 
-Each miss stands in signoff/pending with its figure.
+Known weaknesses: the clock tree stage picks the delay line's early clock by
+arrival and distance alone (the ECO corrects it); the flat BIST does not detect
+two swapped SRAM data bits, which LVS and equivalence cover; the top's detailed
+route spends 49 minutes in one router iteration on a single thread, and the
+stage takes about 85 minutes at 8 threads.
