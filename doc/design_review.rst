@@ -29,8 +29,8 @@ First review of the plan
        either side of its BIST enable edge, and drops pixels until the first
        ``pix_sof`` after it ends.
      - ``bench:bist`` (all lanes disabled and no pixels, then BIST in mid-frame
-       followed by a checked frame); checks/bist_flat.sh passes on the placed
-       netlists, final netlists not run yet
+       followed by a checked frame); checks/bist_flat.sh passes on the final
+       netlists of run top-eco-3
    * - 2
      - An update at row 400 that changes DR leaves an incremental row adder on the
        old slope, so the rest of the frame is scored against no hypothesis. A lane
@@ -70,8 +70,8 @@ First review of the plan
        ungated: 22.6% of the flops against 8% allowed.
      - medium
      - The chain is gated by ``ring_en``, the active registers by the copy strobe.
-     - checks/gating.py: 93.6% of flops behind a gate on the synthesized netlists, in CI;
-       final netlists not run yet
+     - checks/gating.py: 93.6% of flops behind a gate on the synthesized netlists, in CI,
+       and on the final netlists of run top-eco-3
    * - 7
      - An offset of 31.5 needs window pixel 32. A 5-bit index wraps to 0 and reads
        a pixel 32 columns away with no flag.
@@ -85,8 +85,8 @@ First review of the plan
      - medium
      - Balanced ``ring_clk`` trunk the length of the band, chain ordered along the
        band, shift hold checked at both corners.
-     - signoff timing in ``func`` and ``shift`` at both corners (top not routed
-       yet); checks/scan_shift.sh passes on the placed netlists
+     - signoff timing in ``func`` and ``shift`` at both corners (run top-eco-3:
+       hold met in every mode); checks/scan_shift.sh passes on the final netlists
    * - 9
      - At the band's busiest cut about 640 to 680 wires cross against about 540
        usable tracks in a 220 um band with the two-port SRAM in the cut.

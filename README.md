@@ -56,8 +56,8 @@ parasitics of those two sign-off runs.
 | Top static IR drop | 0.6% | VDD 4.74%, VSS 2.46% | top sign-off, top-eco-3 | missed: grid |
 | Flat timing, both levels | slack at least 0 | func setup -0.543 ns, hold -0.030 ns at the fast corner | checks/flat_timing.tcl on top-eco-3 | missed |
 | Clock gating | at least 92% of flops | 93.6% | checks/gating.py on the final netlists of top-eco-3 | met |
-| Idle power | at most 15% of full load, no SRAM enabled | 0.6%, no SRAM enabled | checks/power.sh on placed netlists | open: final netlists |
-| Partial load power | at most 65% of full load | 57.1% | checks/power.sh on placed netlists | open: final netlists |
+| Idle power | at most 15% of full load, no SRAM enabled | 4.5% (9.35 of 209.8 mW), no SRAM enabled | checks/power.sh on the final netlists of top-eco-3, typical, with parasitics | met |
+| Partial load power | at most 65% of full load | 60.6% (132.0 of 218.0 mW) | checks/power.sh on the final netlists of top-eco-3 | met |
 | BIST on all nine macros | pass in final-netlist simulation | pass | checks/bist_flat.sh on top-eco-3 | met |
 | Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | checks/scan_shift.sh on top-eco-3 | met |
 | Four-state, control outputs known after reset | no unknown | scan_out unknown until loaded | checks/fourstate.sh on top-eco-3 | missed |
@@ -111,7 +111,8 @@ delay line's early clock off the ring's copy gate, where the clock tree stage ha
 tapped it. The top's sign-off run passes hold in every mode, LVS, equivalence,
 gate simulation, crossings, routing, antenna, grid, power, mutants and coverage.
 The flat BIST on all nine SRAMs, the scan shift through all 16 chains, clock
-gating (93.6%) and the top's floorplan checks pass on the final netlists.
+gating (93.6%), idle (4.5%) and partial-load (60.6%) power and the top's
+floorplan checks pass on the final netlists.
 
 Open, each with its figure in signoff/pending:
 
