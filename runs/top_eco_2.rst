@@ -118,3 +118,39 @@ worst ``fanout13134/X`` 436.8 fF), clocks (port skew 0.574 ns, 5 clock pins at
 The first round's electrical repair still makes these fanout buffers; the later
 rounds leave limits alone, so the electrical misses stand. A fourth round and a
 clock repair that splits leaf nets by distance were not run.
+
+Own checks on the final netlists
+--------------------------------
+
+``make own-checks`` on the final netlists and parasitics of the sign-off runs of
+top-eco-3 and lane-eco-6:
+
+=======================  =====================================================================
+Check                    Result
+=======================  =====================================================================
+floorplan, top           pass, 12 of 12 (16 chains, longest 1,519 flops; channels 20.16 um)
+floorplan, lane          miss: utilization 52.8% against 52%
+gating                   pass, 93.6% of flops gated
+fourstate                miss: scan_out unknown in 11,432 samples, until the chain-end flops
+                         (no reset) are loaded
+flat timing              miss: func slow setup -0.543 ns, fast hold -0.030 ns, insertion
+                         delay 4.754 ns at u_delay_collar/_085_/CLK
+power                    pass: idle 4.5%, partial load 60.6% of full load
+scan shift               pass, 16 chains
+flat BIST                pass, nine SRAMs
+=======================  =====================================================================
+
+Three faults of the checks were found on the way and mended. Flat timing and
+power looked for the lanes as ``u_lane*``, which now also matches the clock
+buffers beside them; both match by reference. Both read the SPEFs with the
+files' divider, with which the top's file matched none of its nets (113,710
+drivers unannotated); both now keep the timer's divider and fail on more than 100
+unannotated drivers. That guard was seen to fail on a bad input (the lane's SPEF
+given as the top's): ``flat_timing: FAIL, func fast: 20738 drivers without
+parasitics``. The four-state run lost bits behind the clock trees with the kit's
+zero-delay flop models (its result words differed from the RTL's); with 10 ps of
+clock-to-Q they equal the RTL's.
+
+The flat BIST fails on a netlist copy with one delay-line SRAM output bit
+disconnected (status 0005), but passes with two data bits swapped, since the
+march writes the same value to every bit; LVS and equivalence cover that case.
