@@ -31,7 +31,7 @@ top-eco-1                 d11f8d9  ECO round 1   -0.980    -16.98    -0.066     
 top-route-4 (boxed)       a4c2c05  detail route  n/a       n/a       n/a        0         0    n/a             n/a
 top-route-5               f062210  detail route  -1.08     -25.37    -0.26      0         0    30,236          716,262
 top-eco-2                 1ea7288  ECO round 2   -2.151    -46.89    +0.03      0         0    n/a             n/a
-top-eco-3                 bafd74d  ECO round 3   -0.214    -0.31     +0.03      0         0    30,541          721,182
+top-eco-3                 bafd74d  ECO round 3   -0.214    -0.31     +0.034     0         0    30,541          721,182
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,

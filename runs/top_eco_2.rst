@@ -109,8 +109,9 @@ is 30,541 cells and 721,182 um2 of standard cells.
 The sign-off run of record on this database (``signoff run
 signoff/bogda_pss.toml --record``) gave setup -0.214 ns at the slow corner in func
 on 2 of 17,616 endpoints (``u_lane0/sum_data[114]`` to ``u_select/_11817_/D``,
-TNS -0.307 ns), hold met in every mode, and LVS, equivalence, gate simulation,
-crossings, routing, antenna, grid and power passing. Left open: IR drop (VDD
+TNS -0.307 ns), hold +0.034 ns, and DRC (3,723 s of the run), LVS, equivalence,
+gate simulation, crossings, routing, antenna, grid and power passing: SIGNOFF
+OPEN with 24 checks passed, its figures written to runs/signoff.csv. Left open: IR drop (VDD
 4.74%), electrical (18 slew and 6 capacitance pins on round-1 fanout buffers,
 worst ``fanout13134/X`` 436.8 fF), clocks (port skew 0.574 ns, 5 clock pins at
 219 ps) and the RTL comparison of the select tree.

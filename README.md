@@ -15,8 +15,9 @@ testbench are complete at full size, and both levels are routed to GDS by `make`
 The lane's sign-off run passes 26 checks including setup (+0.011 ns), hold
 (+0.032 ns), DRC, LVS, IR drop, power, equivalence and gate simulation, with two
 clock pins at 159 ps and one SRAM output at 64.21 fF still open. The top's
-sign-off run (run top-eco-3) passes hold in every mode, LVS, equivalence, gate
-simulation, crossings, routing and antennas, and misses setup by 0.214 ns on 2
+sign-off run (run top-eco-3, SIGNOFF OPEN with 24 checks passing) passes hold
+in every mode, DRC, LVS, equivalence, gate simulation, crossings, routing and
+antennas, and misses setup by 0.214 ns on 2
 endpoints, static IR drop (4.74% against 0.6%, a power grid fault), clock-pin
 slew and port skew on a few pins, slew and capacitance on first-round fanout
 buffers, and the RTL comparison of the select tree (see Status).
@@ -51,8 +52,8 @@ parasitics of those two sign-off runs.
 | Channels between lanes | at most 25 um | 20.16 um | top-place-2 | met at placement |
 | Strip aspect | 6:1 | 6.00:1 (6,486.72 x 1,081.08 um) | top-place-2 | met at placement |
 | Top setup, slow corner, 140 MHz | slack at least 0 | -0.214 ns on 2 endpoints | top sign-off, top-eco-3 | missed |
-| Top hold, every mode, slow and fast | slack at least 0 | met | top sign-off, top-eco-3 | met |
-| Top LVS, antenna, routing, equivalence | clean | clean | top sign-off, top-eco-3 | met |
+| Top hold, every mode, slow and fast | slack at least 0 | +0.034 ns | top sign-off, top-eco-3 | met |
+| Top DRC, LVS, antenna, routing, equivalence | clean | clean | top sign-off, top-eco-3 | met |
 | Top static IR drop | 0.6% | VDD 4.74%, VSS 2.46% | top sign-off, top-eco-3 | missed: grid |
 | Flat timing, both levels | slack at least 0 | func setup -0.543 ns, hold -0.030 ns at the fast corner | checks/flat_timing.tcl on top-eco-3 | missed |
 | Clock gating | at least 92% of flops | 93.6% | checks/gating.py on the final netlists of top-eco-3 | met |
@@ -108,8 +109,10 @@ ECO stage at each level. The lane's sign-off run passes 26 checks, with setup an
 hold met (runs/lane_eco_3.rst). The top's ECO (runs/top_eco_2.rst) repairs in func
 with the SDC's case analysis, buffers slow stages on failing paths, and moves the
 delay line's early clock off the ring's copy gate, where the clock tree stage had
-tapped it. The top's sign-off run passes hold in every mode, LVS, equivalence,
-gate simulation, crossings, routing, antenna, grid, power, mutants and coverage.
+tapped it. The top's sign-off run (SIGNOFF OPEN, 24 passed) passes hold in every mode,
+DRC, LVS, equivalence, gate simulation, crossings, routing, antenna, grid, power
+(161 mW on the workload), mutants and coverage; its figures are in
+runs/signoff.csv.
 The flat BIST on all nine SRAMs, the scan shift through all 16 chains, clock
 gating (93.6%), idle (4.5%) and partial-load (60.6%) power and the top's
 floorplan checks pass on the final netlists.
@@ -137,6 +140,8 @@ Open, each with its figure in signoff/pending:
 
 Known weaknesses: the clock tree stage picks the delay line's early clock by
 arrival and distance alone (the ECO corrects it); the flat BIST does not detect
-two swapped SRAM data bits, which LVS and equivalence cover; the top's detailed
+two swapped SRAM data bits, which LVS and equivalence cover; the antennas of
+nets across the lane edge rest on the diodes placed beside the lane pins, and a
+stricter antenna deck than sign-off's was not run over the top's GDS; the top's detailed
 route spends 49 minutes in one router iteration on a single thread, and the
 stage takes about 85 minutes at 8 threads.
