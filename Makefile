@@ -103,12 +103,13 @@ lane-route: lane-cts
 # the ECO stage mends what timing on the extracted layout still misses, and writes the final database
 lane-final: lane-route
 	$(call stage,pss_lane,6_final,6_final.odb,build/pss_lane/5_route.odb $(LANE_COMMON) $(ROUTE_TCL) $(FINAL_TCL) constraints/pss_lane/func.sdc flow/pss_lane/eco.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/pss_lane/eco.tcl)
-	$(call stage,pss_lane,6_report,6_final.def,build/pss_lane/6_final.odb $(LANE_COMMON) $(FINAL_TCL) flow/final.tcl,$(call openroad_stage,final))
-	$(call stage,pss_lane,6_timing,reports/timing_shift_fast.txt,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) $(LANE_SDC) flow/timing.tcl,$(timing_stage))
+	$(call stage,pss_lane,6_touch,6_touch.odb,build/pss_lane/6_final.odb $(LANE_COMMON) $(ROUTE_TCL) $(FINAL_TCL) flow/lib/touch.tcl constraints/pss_lane/func.sdc flow/pss_lane/touch.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/pss_lane/touch.tcl)
+	$(call stage,pss_lane,6_report,6_final.def,build/pss_lane/6_touch.odb $(LANE_COMMON) $(FINAL_TCL) flow/final.tcl,env FINAL_STAGE=6_touch $(call openroad_stage,final))
+	$(call stage,pss_lane,6_timing,reports/timing_shift_fast.txt,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) $(LANE_SDC) flow/timing.tcl,env FINAL_STAGE=6_touch $(timing_stage))
 	$(call stage,pss_lane,6_gds,6_final.gds,build/pss_lane/6_final.def flow/stream.py,$(call stream_stage,pss_lane,$(KIT_DIR)/sg13g2_sram/gds/$(LANE_SRAM).gds,$(KIT_DIR)/sg13g2_sram/lef/$(LANE_SRAM).lef))
 
 lane-views: lane-final
-	$(call stage,pss_lane,views,views/pss_lane.lef,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) constraints/pss_lane/func.sdc flow/views.tcl,$(views_stage))
+	$(call stage,pss_lane,views,views/pss_lane.lef,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) constraints/pss_lane/func.sdc flow/views.tcl,env FINAL_STAGE=6_touch $(views_stage))
 
 # top level, on the lane's abstract and timing views
 TOP_COMMON := $(LIB_TCL) flow/bogda_pss/setup.tcl

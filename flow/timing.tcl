@@ -6,7 +6,7 @@ set_thread_count $num_threads
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
-load_stage 6_final $corner
+load_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}] $corner
 read_parasitics $out/6_final $corner
 set ::clock_tree_built 1
 read_constraints $sdc_dir/$mode.sdc

@@ -5,8 +5,8 @@ set_thread_count $num_threads
 set corner $::env(CORNER)
 file mkdir $out/views
 
-load_stage $views_stage $corner
-read_parasitics $out/$views_stage $corner
+load_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : $views_stage}] $corner
+read_parasitics $out/6_final $corner
 
 # The input drive is left to the level above. write_timing_model would count the driving cell of the clock port
 # into every arc, so the constraints are read without set_driving_cell.

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/pss_lane/1_synth.v"
-odb = "build/pss_lane/6_final.odb"
+odb = "build/pss_lane/6_touch.odb"
 gds = "build/pss_lane/6_final.gds"
 
 # the kit's own Liberty: the platform copy gives A_DOUT a max_capacitance without unit

@@ -1,3 +1,5 @@
+source flow/bogda_pss/clock_taps.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -163,6 +165,7 @@ puts [format "lane clock pins at %.3f ns, lane registers at %.3f ns, top registe
 
 # delay line clock pins about 0.8 ns ahead of the registers around it, as in the lane
 tap_early delay_line_clock_buffer $sram_pins 0.8
+retap_delay_line
 
 # Antenna diodes beside every lane input and every gate input that a lane drives, since the lane's abstract
 # carries no antenna values and a net across its edge can break the rule unseen.

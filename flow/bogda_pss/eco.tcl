@@ -4,6 +4,8 @@ source flow/lib/reports.tcl
 source flow/lib/route.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
+source flow/lib/touch.tcl
+source flow/bogda_pss/clock_taps.tcl
 set_thread_count $num_threads
 
 load_stage 5_route {slow fast}
@@ -64,67 +66,54 @@ proc buffer_slow_stages {} {
     return [llength $drivers]
 }
 
-# the clock gate at the root of a clock tree net, or "" where buffers lead back to the clk port alone
-proc clock_gate_above {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            return $driver
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
-
-# The clock tree stage taps the delay line's early clock from any tree net of the right arrival, and took a net
-# behind the ring's copy gate, so the SRAM was clocked only during a ring update and failed BIST in the flat
-# netlist simulation. The buffer is moved to the ungated clk net nearest in arrival and place.
-proc retap_delay_line {} {
-    set block [ord::get_db_block]
-    set buffer [$block findInst delay_line_clock_buffer]
-    set input [$buffer findITerm A]
-    set gate [clock_gate_above [$input getNet]]
-    if {$gate eq ""} {
-        return 0
-    }
-    set target [get_property [sta::find_pin [$input getName]] arrival_max_rise]
-    set micron [expr {double([$block getDbUnitsPerMicron])}]
-    lassign [$buffer getLocation] x y
-    set best ""
-    foreach inst [$block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $inst eq $buffer} continue
-        set net [[$inst findITerm X] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8} continue
-        if {[clock_gate_above $net] ne ""} continue
-        set arrival [get_property [sta::find_pin [[$inst findITerm X] getName]] arrival_max_rise]
-        if {$arrival eq ""} continue
-        lassign [$inst getLocation] inst_x inst_y
-        set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / $micron}]
-        set cost [expr {abs($arrival - $target) + $distance / 1000.0}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net $arrival $distance]
+# Hold cells on failing setup paths: lane-to-select paths carried two sg13g2_dlygate4sd3_1 of 0.66 ns each and
+# missed by 0.214 ns (run top-eco-3). Each becomes the shortest delay that the hold slack through it allows, read
+# afresh after every swap since cells in series share that slack.
+proc trade_hold_cells {margin} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"
+                    && [string match sg13g2_dlygate* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                dict set cells [get_full_name $pin] [expr {$arrival - $previous}]
+            }
+            set previous $arrival
         }
     }
-    if {$best eq ""} {
-        error "eco: no ungated clk net for delay_line_clock_buffer"
+    set count 0
+    dict for {name delay} $cells {
+        set pin [get_pins $name]
+        set cell [get_cells -of_objects $pin]
+        foreach {master shorter} {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.32 sg13g2_dlygate4sd2_1 0.45} {
+            if {$shorter < $delay && [get_property $pin slack_min] - ($delay - $shorter) > $margin} {
+                replace_cell $cell $master
+                puts [format "eco: %s (%.3f ns) made a %s" [get_full_name $cell] $delay $master]
+                incr count
+                break
+            }
+        }
     }
-    lassign $best cost net arrival distance
-    set old [[$input getNet] getName]
-    $input disconnect
-    $input connect $net
-    puts [format "eco: delay_line_clock_buffer moved from %s (behind %s) to %s, %.3f ns for %.3f ns, %.0f um away" \
-        $old [$gate getName] [$net getName] $arrival $target $distance]
-    return 1
+    return $count
 }
 
 # No useful skew at the top: a delay cell driving one clock pin has 217 ps of slew at the typical corner, over
-# sign-off's 150 ps (6 pins in run top-eco-1). The round's first edits mend the delay line's clock tap and buffer
-# slow stages instead.
+# sign-off's 150 ps (6 pins in run top-eco-1). The round's first edits mend the delay line's clock tap, shorten
+# hold cells and buffer slow stages instead. From the second round on, the nets whose extracted wires break a limit
+# get a strong buffer at their driver, since the first round's fanout buffers were sized on estimates (436 fF on a
+# sg13g2_buf_4 in run top-eco-3).
+set eco_round 0
 proc capture_skew {margin} {
+    incr ::eco_round
     retap_delay_line
+    trade_hold_cells 0.05
+    if {$::eco_round > 1} {
+        buffer_violator_nets
+    }
+    split_slow_clock_drivers $::clock_slew_limit
+    buffer_at_driver [macro_outputs_near_limit 0.058] sg13g2_buf_4 sram_output_$::eco_round
     return [buffer_slow_stages]
 }
 
@@ -141,11 +130,11 @@ proc repair_electrical {clock_slew_limit} {
 # Up to three rounds. The first repairs limits, fanout and the clock as well, on placement estimates for the nets
 # it makes. Its fanout buffers drive the band's long wires as sg13g2_buf_1 (1.5 to 1.7 ns a stage once extracted),
 # and a second round of the same kind made new ones: -1.78 ns after the first round, -2.15 ns after the second
-# (run top-eco-2). The later rounds repair timing alone on extracted wires, where the slow stages are seen.
-# Sign-off's 150 ps clock slew at the typical corner is about 190 ps at the slow corner loaded here.
-set clock_slew_limit 0.19
+# (run top-eco-2). The later rounds repair timing on extracted wires, where the slow stages are seen, and limits
+# by buffers at drivers. Sign-off's 150 ps clock slew at the typical corner is about 210 ps at the slow corner.
+set clock_slew_limit 0.18
 for {set round 1} {$round <= 3 && ([sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0
-        || ($round == 1 && ([electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]]))
+        || [electrical_misses] || [llength [slow_clock_drivers $clock_slew_limit]]
         || [clock_gate_above [[[[ord::get_db_block] findInst delay_line_clock_buffer] findITerm A] getNet]] ne "")} {incr round} {
     repair_routed $hold_margin $out/reports/eco_drc.rpt [expr {$round == 1 ? $clock_slew_limit : ""}]
     save_stage eco_$round
