@@ -123,11 +123,29 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# a VDD and VSS pair of TopMetal2 straps straddles the horizontal centerline, where the chip feeds the rails
-set strap_width 10.0
+# a VDD and VSS pair of TopMetal2 straps straddles the horizontal centerline, where the chip feeds the rails; 20 um
+# straps at 60 um stay under TopMetal2's 70% density limit
+set strap_width 20.0
 set strap_pitch 60.0
 set middle [expr {$die_height / 2 - $core_south}]
-set strap_offset [expr {fmod($middle - $strap_width - 1.0, $strap_pitch)}]
+set strap_offset [expr {fmod($middle - 6.0 - $strap_width / 2, $strap_pitch)}]
+
+# the lanes' TopMetal1 pins stop 3 um short of the band's TopMetal1 straps, so a full-width strap there joins them for
+# one net only; the VDD strap slot over the lanes' north edge is kept clear and bridged pin by pin after pdngen
+set tech [ord::get_db_tech]
+set topmetal1 [$tech findLayer TopMetal1]
+set topmetal2 [$tech findLayer TopMetal2]
+set lane_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "pss_lane" ? $inst : [continue]}}]
+set lane_north [expr {[tcl::mathfunc::max {*}[lmap inst $lane_insts {[$inst getBBox] yMax}]] / double($dbu)}]
+set vdd_south [expr {$core_south + $strap_offset + $strap_width / 2 + 2.0}]
+set bridge_south [expr {$vdd_south + floor(($lane_north - $vdd_south) / $strap_pitch) * $strap_pitch}]
+set bridge_north [expr {$bridge_south + $strap_pitch - $strap_width - 4.0}]
+if {$lane_north - $bridge_south < 4.0 || $bridge_north - $lane_north < 20.0} {
+    error "lane edge at $lane_north um too close to the bridge zone $bridge_south to $bridge_north um"
+}
+set bridge_zone [odb::dbObstruction_create $block $topmetal2 0 [expr {round(($bridge_south + 3.0) * $dbu)}] \
+    [[$block getDieArea] xMax] [expr {round(($bridge_north - 3.0) * $dbu)}]]
+
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 75.6 -offset 18.9
@@ -144,3 +162,52 @@ add_pdn_connect -grid delay_line -layers {Metal4 Metal5}
 add_pdn_connect -grid delay_line -layers {Metal5 TopMetal1}
 
 pdngen
+odb::dbObstruction_destroy $bridge_zone
+
+# lane pin bridges: each lane pin goes to the nearest band strap of its net in a Z of TopMetal2, low over the pin,
+# high over the strap, with the rise midway, so that the two nets' bridges interleave at 2 um or more
+set via [$tech findVia TopVia2EWNS]
+set cut_pitch 1960
+set zone_south [expr {round($bridge_south * $dbu)}]
+set zone_north [expr {round($bridge_north * $dbu)}]
+set pin_north [expr {round($lane_north * $dbu)}]
+set low_north [expr {$pin_north + 2080}]
+set high_south [expr {$low_north + 4000}]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $topmetal1 && [$box yMin] > $pin_north && [$box yMin] < $zone_north - 4000} {
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+            }
+        }
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach inst $lane_insts {
+        set origin [[$inst getBBox] xMin]
+        foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $topmetal1 || [$shape yMin] > 0 || [$shape yMax] + [[$inst getBBox] yMin] != $pin_north} {
+                    continue
+                }
+                set pin_x [expr {$origin + ([$shape xMin] + [$shape xMax]) / 2}]
+                set strap [lindex [lsort -integer -index 0 [lmap strap $straps {list [expr {abs([lindex $strap 0] - $pin_x)}] {*}$strap}]] 0]
+                if {$strap eq "" || [lindex $strap 0] > 37800} {
+                    continue
+                }
+                lassign $strap distance strap_x strap_south
+                set rise_x [expr {($pin_x + $strap_x) / 2}]
+                odb::dbSBox_create $wire $topmetal2 [expr {min($pin_x - 1500, $rise_x - 4000)}] $zone_south [expr {max($pin_x + 1500, $rise_x + 4000)}] $low_north STRIPE
+                odb::dbSBox_create $wire $topmetal2 [expr {$rise_x - 4000}] $zone_south [expr {$rise_x + 4000}] $zone_north STRIPE
+                odb::dbSBox_create $wire $topmetal2 [expr {min($strap_x - 1500, $rise_x - 4000)}] $high_south [expr {max($strap_x + 1500, $rise_x + 4000)}] $zone_north STRIPE
+                for {set y [expr {$zone_south + 950}]} {$y + 950 <= $pin_north} {incr y $cut_pitch} {
+                    odb::dbSBox_create $wire $via $pin_x $y STRIPE
+                }
+                for {set y [expr {max($strap_south, $high_south) + 950}]} {$y + 950 <= $zone_north} {incr y $cut_pitch} {
+                    odb::dbSBox_create $wire $via $strap_x $y STRIPE
+                }
+            }
+        }
+    }
+}
