@@ -66,44 +66,13 @@ proc buffer_slow_stages {} {
     return [llength $drivers]
 }
 
-# Hold cells on failing setup paths: lane-to-select paths carried two sg13g2_dlygate4sd3_1 of 0.66 ns each and
-# missed by 0.214 ns (run top-eco-3). Each becomes the shortest delay that the hold slack through it allows, read
-# afresh after every swap since cells in series share that slack.
-proc trade_hold_cells {margin} {
-    set cells {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-        set previous ""
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set arrival [get_property $point arrival]
-            if {$previous ne "" && [get_property $pin direction] eq "output"
-                    && [string match sg13g2_dlygate* [get_property [get_cells -of_objects $pin] ref_name]]} {
-                dict set cells [get_full_name $pin] [expr {$arrival - $previous}]
-            }
-            set previous $arrival
-        }
-    }
-    set count 0
-    dict for {name delay} $cells {
-        set pin [get_pins $name]
-        set cell [get_cells -of_objects $pin]
-        foreach {master shorter} {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.32 sg13g2_dlygate4sd2_1 0.45} {
-            if {$shorter < $delay && [get_property $pin slack_min] - ($delay - $shorter) > $margin} {
-                replace_cell $cell $master
-                puts [format "eco: %s (%.3f ns) made a %s" [get_full_name $cell] $delay $master]
-                incr count
-                break
-            }
-        }
-    }
-    return $count
-}
-
 # No useful skew at the top: a delay cell driving one clock pin has 217 ps of slew at the typical corner, over
 # sign-off's 150 ps (6 pins in run top-eco-1). The round's first edits mend the delay line's clock tap, shorten
-# hold cells and buffer slow stages instead. From the second round on, the nets whose extracted wires break a limit
-# get a strong buffer at their driver, since the first round's fanout buffers were sized on estimates (436 fF on a
-# sg13g2_buf_4 in run top-eco-3).
+# hold cells and buffer slow stages instead. Lane-to-select paths carried two sg13g2_dlygate4sd3_1 of 0.66 ns each
+# and missed by 0.214 ns (run top-eco-3). From the second round on, the nets whose extracted wires break or near a
+# limit get a strong buffer at their driver, since the first round's fanout buffers were sized on estimates (436 fF
+# on a sg13g2_buf_4 in run top-eco-3), and the first round's own violator pass reads the old wires of a net that was
+# just buffered.
 set eco_round 0
 proc capture_skew {margin} {
     incr ::eco_round
@@ -111,9 +80,9 @@ proc capture_skew {margin} {
     trade_hold_cells 0.05
     if {$::eco_round > 1} {
         buffer_violator_nets
+        buffer_at_driver [macro_outputs_near_limit 0.058] sg13g2_buf_4 sram_output_$::eco_round
     }
     split_slow_clock_drivers $::clock_slew_limit
-    buffer_at_driver [macro_outputs_near_limit 0.058] sg13g2_buf_4 sram_output_$::eco_round
     return [buffer_slow_stages]
 }
 
