@@ -32,10 +32,16 @@ top-route-4 (boxed)       a4c2c05  detail route  n/a       n/a       n/a        
 top-route-5               f062210  detail route  -1.08     -25.37    -0.26      0         0    30,236          716,262
 top-eco-2                 1ea7288  ECO round 2   -2.151    -46.89    +0.03      0         0    n/a             n/a
 top-eco-3                 bafd74d  ECO round 3   -0.214    -0.31     +0.034     0         0    30,541          721,182
+lane-touch-1              a597860  touch-up      +0.003    0.00      +0.03      0         0    n/a             n/a
+lane-touch-2 (stopped)    n/a      touch-up      n/a       n/a       n/a        n/a       n/a  n/a             n/a
+lane-touch-3 (stopped)    n/a      touch-up      n/a       n/a       n/a        n/a       n/a  n/a             n/a
+lane-touch-4              n/a      touch-up      -0.003    -0.00     +0.03      0         0    n/a             n/a
+lane-touch-5              9b75a22  touch-up      +0.0115   0.00      +0.0324    0         0    n/a             455,180
+top-eco-trial-2           9b75a22  ECO round 2   +0.02     0.00      +0.01      0         0    n/a             n/a
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
-top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst, top_eco_2.rst.
+top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst, top_eco_2.rst, lane_touch.rst.
 
 lane-eco-5 and lane-eco-6 slack is sign-off's own (signoff run on each; lane-eco-6 is the run of
 record in runs/signoff.csv). top-route-1 slack is on global routes, before extraction; top-route-3 slack is
@@ -46,3 +52,10 @@ extracted or timed.
 
 Slack from lane-cts-1 on is after extraction of the routed or estimated wires; lane-route-1 is
 sign-off's own figure (signoff run at commit c093426 with the configuration of that time).
+
+lane-touch-1 and lane-touch-4 slack is the flow's own timing after the stage
+(``reports/timing_func_slow.txt``); lane-touch-2 to -4 ran scripts between commits that were not kept
+(runs/lane_touch.rst says what each changed). lane-touch-5 slack is sign-off's own, and it
+is the lane's run of record. top-eco-trial-2 is the top's new ECO script run by
+hand in a scratch folder on the route of top-route-5, with the flow's own slack
+after its second round.
