@@ -38,10 +38,12 @@ lane-touch-3 (stopped)    n/a      touch-up      n/a       n/a       n/a        
 lane-touch-4              n/a      touch-up      -0.003    -0.00     +0.03      0         0    n/a             n/a
 lane-touch-5              9b75a22  touch-up      +0.0115   0.00      +0.0324    0         0    n/a             455,180
 top-eco-trial-2           9b75a22  ECO round 2   +0.02     0.00      +0.01      0         0    n/a             n/a
+top-eco-trial-2 round 3   9b75a22  ECO round 3   +0.021    0.00      +0.034     0         0    n/a             n/a
+top-route-6 (stalled)     cb6f2cb  detail route  n/a       n/a       n/a        0         96   n/a             n/a
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
-top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst, top_eco_2.rst, lane_touch.rst.
+top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst, top_eco_2.rst, lane_touch.rst, top_rebuild.rst.
 
 lane-eco-5 and lane-eco-6 slack is sign-off's own (signoff run on each; lane-eco-6 is the run of
 record in runs/signoff.csv). top-route-1 slack is on global routes, before extraction; top-route-3 slack is
@@ -58,4 +60,6 @@ lane-touch-1 and lane-touch-4 slack is the flow's own timing after the stage
 (runs/lane_touch.rst says what each changed). lane-touch-5 slack is sign-off's own, and it
 is the lane's run of record. top-eco-trial-2 is the top's new ECO script run by
 hand in a scratch folder on the route of top-route-5, with the flow's own slack
-after its second round.
+after its second round; its round 3 slack is sign-off's own (a probe with --only
+slack,clocks,electrical). top-route-6 was stopped in its second antenna round with 96 router
+violations open in its third guides-tiles iteration.
