@@ -40,6 +40,7 @@ lane-touch-5              9b75a22  touch-up      +0.0115   0.00      +0.0324    
 top-eco-trial-2           9b75a22  ECO round 2   +0.02     0.00      +0.01      0         0    n/a             n/a
 top-eco-trial-2 round 3   9b75a22  ECO round 3   +0.021    0.00      +0.034     0         0    n/a             n/a
 top-route-6 (stalled)     cb6f2cb  detail route  n/a       n/a       n/a        0         96   n/a             n/a
+top-eco-trial-3 (stalled) n/a      ECO round 1   n/a       n/a       n/a        0         55   n/a             n/a
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
@@ -62,4 +63,5 @@ is the lane's run of record. top-eco-trial-2 is the top's new ECO script run by
 hand in a scratch folder on the route of top-route-5, with the flow's own slack
 after its second round; its round 3 slack is sign-off's own (a probe with --only
 slack,clocks,electrical). top-route-6 was stopped in its second antenna round with 96 router
-violations open in its third guides-tiles iteration.
+violations open in its third guides-tiles iteration. top-eco-trial-3 ran trial 2's
+script with a gate-advance step that is not kept, and stalled in its first round's route.

@@ -79,8 +79,15 @@ passed slack (setup +0.021 ns, hold +0.034 ns) and electrical, and clock-pin
 slew, and failed port skew: ``u_row_header/_2179_/CLK`` at 0.538 ns after the
 port registers' mean (limit 0.5). Its gate ``u_row_header/_2159_`` sits behind
 15 delay buffers that the clock tree stage added to balance the gated branch.
-A third trial adds a first-round step that clocks such a gate from up the chain
-(``u_row_header/_2159_`` one buffer earlier, ``u_egress/_1415_`` two).
+A third trial (6 threads) added a first-round step that clocks such a gate from
+up the chain, and made its edits (``u_row_header/_2159_`` one buffer earlier for
+0.110 ns, ``u_egress/_1415_`` two buffers earlier for 0.150 ns). Its first
+round's detailed route then stayed in the third guides-tiles iteration at 55
+violations for over 20 minutes, where trial 2's took under ten, and it was
+stopped with the session. The step is not in the flow, since it was never
+measured and may be what the router stalled on. The port-register set of the
+flow's own count (606, with the reset synchronizers) is wider than sign-off's
+(553), so its mean reads about 0.08 ns later.
 
 Clock stage
 -----------
@@ -99,7 +106,8 @@ at 1.844 ns, the lane registers at 3.994 ns and the top registers at 4.035 ns.
 Detailed routing went as in top-route-5 through the first antenna round (150
 nets, 227 diodes, then 29 nets and 41 diodes), and its second antenna round
 then stayed in its third guides-tiles iteration on one thread, at 96
-violations, for over two hours (49 minutes in top-route-5). A second route
+violations, for over two and a half hours (49 minutes in top-route-5), and
+was stopped with the session. A second route
 without the diodes' ratio margin gave the same diodes and the same violations
 and was stopped. The rebuilt top therefore has no ECO, GDS or sign-off run, and
 the run of record stays top-eco-3.

@@ -143,8 +143,9 @@ Open, each with its figure in signoff/pending:
   slack, clocks, electrical, IR, rtl and levels.
 - Top port skew: in the ECO probe, `u_row_header/_2179_/CLK` stood 0.538 ns
   after the port registers' mean (limit 0.5), its clock gate behind 15 of the
-  clock tree's delay buffers. An ECO step that clocks such a gate from up the
-  chain is in trial and not yet in the flow.
+  clock tree's delay buffers. An ECO step that clocked such a gate from up the
+  chain was tried by hand, but that trial's route stalled as well, and the step
+  is not in the flow.
 - Flat timing: func setup -0.543 ns (a top-to-lane path that the lane's input
   budget hides), hold -0.030 ns at pixel inputs, insertion delay 4.754 ns flat
   against 4.6 ns (top-eco-3).
