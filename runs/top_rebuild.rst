@@ -109,5 +109,9 @@ then stayed in its third guides-tiles iteration on one thread, at 96
 violations, for over two and a half hours (49 minutes in top-route-5), and
 was stopped with the session. A second route
 without the diodes' ratio margin gave the same diodes and the same violations
-and was stopped. The rebuilt top therefore has no ECO, GDS or sign-off run, and
+and was stopped. A third, the stage's own script at 12 threads, went through the
+same counts (3,921, 154 and 96 violations in the second round's first three
+iterations) and stalled at the same point, so the stall does not depend on the
+thread count; the second round's 41 diodes or the tile they route through must
+change. The rebuilt top therefore has no ECO, GDS or sign-off run, and
 the run of record stays top-eco-3.
