@@ -1,5 +1,5 @@
 # sign-off: both levels from a clean build, then the project's own checks on the same databases
-OWN_CHECKS := check-floorplan-lane check-floorplan-top check-gating check-fourstate check-flat-timing check-power check-scan-shift check-bist-flat
+OWN_CHECKS := check-floorplan-lane check-floorplan-top check-gating check-fourstate check-flat-timing check-power check-scan-shift check-bist-flat check-antenna-top
 
 .PHONY: signoff signoff-lane signoff-top own-checks $(OWN_CHECKS)
 signoff:
@@ -26,7 +26,7 @@ check-floorplan-lane:
 	BLOCK=pss_lane ODB=build/pss_lane/6_touch.odb openroad -exit -no_init checks/floorplan.tcl
 
 check-floorplan-top:
-	BLOCK=bogda_pss ODB=build/bogda_pss/6_final.odb openroad -exit -no_init checks/floorplan.tcl
+	BLOCK=bogda_pss ODB=build/bogda_pss/6_touch.odb openroad -exit -no_init checks/floorplan.tcl
 
 check-gating:
 	python3 checks/gating.py --lane build/signoff/pss_lane/layout/final.v --top build/signoff/bogda_pss/layout/final.v
@@ -45,3 +45,6 @@ check-scan-shift:
 
 check-bist-flat:
 	checks/bist_flat.sh
+
+check-antenna-top:
+	checks/antenna_strict.sh build/bogda_pss/6_final.gds bogda_pss

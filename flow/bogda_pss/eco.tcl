@@ -6,6 +6,7 @@ source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
 source flow/lib/touch.tcl
 source flow/bogda_pss/clock_taps.tcl
+source flow/bogda_pss/clock_split.tcl
 set_thread_count $num_threads
 
 load_stage 5_route {slow fast}
@@ -142,6 +143,60 @@ proc advance_late_gates {limit} {
     return $count
 }
 
+# Lockup latches drive the lanes' scan inputs from beside the top's last scan flop, up to 1.1 mm away. A
+# sg13g2_dllrq_1 took 1.63 ns to drive that wire, and flat timing read func setup -0.467 ns from scan_lockup_8 into
+# lane 2 (top-eco-5), a path that the lane's timing view hides. A strong buffer beside each latch takes the wire.
+proc buffer_lockup_outputs {} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1" || ![string match scan_lockup_* [$inst getName]]} continue
+        set output [$inst findITerm Q]
+        lassign [$inst getLocation] x y
+        set label "[$inst getName]_buffer"
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [sta::find_pin [$output getName]]] \
+            -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name $label -net_name ${label}_net
+        puts "eco: [$inst getName] buffered at its output"
+        incr count
+    }
+    return $count
+}
+
+# Input ports with under margin ns of hold slack get a delay cell at the port. The input budgets count from the
+# mean clock arrival, which in flat timing takes in the lanes' registers too: 1.460 ns at the fast corner against
+# the top's 1.652, so that pix_sol, with 0.047 ns of hold here, missed by 0.087 ns flat (top-eco-5). The shortest
+# delay cell that reaches the margin is kept where the port keeps 0.5 ns of setup slack.
+proc pad_input_holds {margin} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {$name in {scan_en test_mode rst_n ring_rst_n}} continue
+        set slack [get_property $port slack_min]
+        if {$slack eq "" || $slack >= $margin} continue
+        set bterm [$block findBTerm $name]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set label "input_hold_[incr count]"
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects [sta::find_pin [[lindex [[$bterm getNet] getITerms] 0] getName]]] \
+            -location [list [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}]] \
+            -buffer_name $label -net_name ${label}_net
+        set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        set cell [get_cells [$inst getName]]
+        foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+            replace_cell $cell $master
+            if {[get_property $port slack_min] >= $margin} break
+        }
+        if {[get_property $port slack_max] < 0.5} {
+            replace_cell $cell sg13g2_dlygate4sd1_1
+        }
+        puts [format "eco: %s padded by a %s, hold slack %.3f ns to %.3f" $name [get_property $cell ref_name] \
+            $slack [get_property $port slack_min]]
+    }
+    return $count
+}
+
 # No useful skew at the top: a delay cell driving one clock pin has 217 ps of slew at the typical corner, over
 # sign-off's 150 ps (6 pins in run top-eco-1). The round's first edits mend the delay line's clock tap, shorten
 # hold cells and buffer slow stages instead. Lane-to-select paths carried two sg13g2_dlygate4sd3_1 of 0.66 ns each
@@ -155,6 +210,8 @@ proc capture_skew {margin} {
     retap_delay_line
     if {$::eco_round == 1} {
         advance_late_gates 0.35
+        buffer_lockup_outputs
+        pad_input_holds 0.25
     }
     trade_hold_cells 0.05
     if {$::eco_round > 1} {
@@ -169,9 +226,12 @@ proc capture_skew {margin} {
 # they read setup 0.63 ns better than extraction and put 26 hold buffers on lane-to-select paths that extraction
 # then showed 0.65 ns short of setup (a probe on the database of run top-eco-1). The extracted parasitics are read
 # again after it, so that only the nets that the round changed keep their estimates.
+# The shared repair also moves each slow clock driver to the centre of its loads: that took
+# clkbuf_5_14_0_u_ring\/_0035_ between two groups of leaf buffers 600 um apart (run top-eco-5). The round's split
+# (flow/bogda_pss/clock_split.tcl) has already cut or moved the drivers, so the shared repair is given no slow driver.
 rename repair_electrical repair_electrical_estimated
 proc repair_electrical {clock_slew_limit} {
-    repair_electrical_estimated $clock_slew_limit
+    repair_electrical_estimated 1e9
     read_parasitics $::parasitics_stem {slow fast}
 }
 
