@@ -33,9 +33,14 @@ grep -q "Executing Ant.b_Metal1" "$work/antenna.log" || fail "the deck ran no ra
 count=$(python3 - "$work/antenna.lyrdb" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-items = re.findall(r"<item>.*?<category>'?([^<']*)'?</category>", text, re.S)
-for rule in sorted(set(items)):
-    print(f"antenna_strict: {rule}: {items.count(rule)}", file=sys.stderr)
+items = []
+for body in re.findall(r"<item>(.*?)</item>", text, re.S):
+    rule = re.search(r"<category>'?([^<']*)'?</category>", body).group(1)
+    box = re.search(r"polygon: \(([^;]*);", body)
+    ratios = [float(value) for value in re.findall(r"\[#sum_\w+\] float: ([0-9.eE+-]+)", body)]
+    items.append(rule)
+    print(f"antenna_strict: {rule} at {box.group(1) if box else '?'} um, cumulative ratio "
+          f"{max(ratios) if ratios else float('nan'):.2f}", file=sys.stderr)
 print(len(items))
 PY
 )

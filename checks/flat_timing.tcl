@@ -50,8 +50,11 @@ if {$mode ni $modes || $corner ni $corners} {
 }
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+# The cells' Liberty is the flow platform's (revision 0.1.3), which the flow and sign-off time with. The kit's
+# own copy (0.1.4) is slower: on the lane's u_control/_352_ to u_result/_1786_ it read -0.232 ns where the
+# platform's reads +0.112 ns on the same netlist and parasitics.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_$sram_corner.lib]
 set sdc constraints/bogda_pss/$mode.sdc
