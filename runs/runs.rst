@@ -44,11 +44,14 @@ top-eco-trial-3 (stalled) n/a      ECO round 1   n/a       n/a       n/a        
 top-route-7               e3ee106  detail route  -0.64     -14.20    -0.21      0         0    30,222          717,312
 top-eco-4                 e3ee106  ECO round 3   +0.02     0.00      +0.03      0         0    30,494          722,088
 top-eco-5                 9a51d5f  ECO round 4   -0.01     -0.01     +0.03      0         0    31,110          731,682
+top-eco-split (stopped)   n/a      ECO round 2   -5.11     -391.89   +0.02      0         n/a  n/a             n/a
+top-eco-6                 4e3ea2a  ECO round 4   -0.18     -0.42     +0.01      0         0    30,833          727,237
+top-touch-1               4e3ea2a  touch-up      +0.01     0.00      +0.03      0         0    30,817          727,139
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
 top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst, top_eco_2.rst, lane_touch.rst, top_rebuild.rst,
-top_route_7.rst.
+top_route_7.rst, top_eco_6.rst.
 
 lane-eco-5 and lane-eco-6 slack is sign-off's own (signoff run on each; lane-eco-6 is the run of
 record in runs/signoff.csv). top-route-1 slack is on global routes, before extraction; top-route-3 slack is
@@ -72,3 +75,7 @@ script with a gate-advance step, and stalled in its first round's route. top-rou
 top's route with each antenna round in a session of its own, its slack on the extracted route in func before the
 ECO; top-eco-4 slack is the flow's own after its third round (sign-off: setup -0.146 ns, hold -0.114 ns), and
 top-eco-5 slack the flow's own after its fourth.
+top-eco-split ran the new clock split alone on the route of top-route-7 and was stopped in its third round;
+top-eco-6 ran it with the lockup buffers and input padding of commit 4e3ea2a, its slack the flow's own after its
+fourth round. top-touch-1 is the top's touch-up stage on top-eco-6, its slack the flow's own
+(``reports/timing_func_slow.txt``), and it is the top's run of record (runs/top_eco_6.rst).

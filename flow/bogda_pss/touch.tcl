@@ -19,7 +19,7 @@ set before [net_pins]
 global_route -start_incremental
 
 # Setup repair strings rebuffer cells in series on a side path and then fails on it: the ECO of run top-eco-6
-# left 20 sg13g2_buf_1 in one chain in u_ingress, 2.3 ns on its worst path (-0.18 ns). Chains of four and more are
+# left 18 sg13g2_buf_1 in one chain in u_ingress, 2.3 ns on its worst path (-0.18 ns). Chains of four and more are
 # removed, and setup and hold are repaired again on what is left.
 set rebuffers {}
 foreach inst [[ord::get_db_block] getInsts] {

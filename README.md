@@ -10,20 +10,21 @@ at 140 MHz as a top level, `bogda_pss`, with four hardened instances of the lane
 partition `pss_lane` (8 hypotheses and two 256x64 SRAMs each) and a 256x16
 two-port SRAM delay line.
 
-The design is **not signed off**. The RTL is frozen, the reference model and the
-testbench are complete at full size, and both levels are routed to GDS by `make`.
-The lane partition is signed off: its sign-off run (run lane-touch-5) gives
-SIGNOFF PASS with 29 checks passed, setup +0.0115 ns and hold +0.0324 ns. The
-top, rebuilt on that lane, has two sign-off runs from this flow. In the later,
-top-eco-5 (the run of record, SIGNOFF FAIL with 26 checks passed), DRC, LVS, IR
-drop, the RTL comparison and hold in every mode pass, setup misses by 0.006 ns on one endpoint, and one ring_clk
-clock net that the ECO rebuilt breaks the slew limits and ring_clk port skew.
-The earlier, top-eco-4, passed the electrical and clock limits but missed setup
-by 0.146 ns and hold by 0.114 ns in the select unit. See Status.
+The design is **not signed off**. Both levels give SIGNOFF PASS from the
+sign-off tool, but the project's own checks do not all pass, and the top's setup
+margin is 5 ps. The RTL is frozen, the reference model and the testbench are
+complete at full size, and both levels are routed to GDS by `make`. The lane
+partition's sign-off run (lane-touch-5) gives SIGNOFF PASS with 29 checks
+passed, setup +0.0115 ns and hold +0.0324 ns. The top's run of record,
+top-touch-1, gives SIGNOFF PASS with 30 checks passed, setup +0.005 ns and hold
++0.033 ns. Its own checks miss flat timing across both levels (setup
+-0.066 ns), the insertion delay (5.563 ns against 4.6 ns), the four-state check
+of scan_out, the lane's utilization and one net of the strict antenna check.
+See Status.
 
 ![Routed lane partition pss_lane, 1,602 x 775 um (run lane-touch-5)](doc/images/pss_lane_layout.png)
 
-![Routed top bogda_pss after the ECO of run top-eco-5, 6,487 x 1,081 um; not signed off](doc/images/bogda_pss_layout.png)
+![Routed top bogda_pss after the ECO and touch-up of run top-touch-1, 6,487 x 1,081 um](doc/images/bogda_pss_layout.png)
 
 ![Routing congestion of the top's global route (run top-route-7, rebuilt top)](doc/images/bogda_pss_congestion.png)
 
@@ -32,11 +33,11 @@ by 0.146 ns and hold by 0.114 ns in the select unit. See Status.
 Figures name their run; runs are listed in runs/runs.rst with a record of each.
 The lane's sign-off figures are from `signoff run signoff/pss_lane.toml --record` on
 the lane of run lane-touch-5 (commit 9b75a22; runs/signoff.csv). The top's are
-from `signoff run signoff/bogda_pss.toml --record` on the top of run top-eco-5
-(commit 1cef90b, flow of commit 9a51d5f, on the lane of run lane-touch-5), and the own checks (`make
-own-checks`) ran on the final netlists and parasitics of the top-eco-5 and
-lane-touch-5 sign-off runs. Figures of top-eco-4 (commit 9a80300) are given
-where they differ.
+from `signoff run signoff/bogda_pss.toml --record` on the top of run top-touch-1
+(commit 431618b, flow of commit 4e3ea2a, on the lane of run lane-touch-5), and the own checks (`make
+own-checks`) ran on the final netlists and parasitics of the top-touch-1 and
+lane-touch-5 sign-off runs, with flat timing from the check of commit
+042514b. Figures of top-eco-5 (commit 1cef90b) are given where they differ.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -47,25 +48,26 @@ where they differ.
 | Lane hold, slow and fast | slack at least 0 | +0.0324 ns | lane sign-off, lane-touch-5 | met |
 | Lane electrical and clock-pin slew | Liberty limits, 150 ps | worst SRAM output 55.44 fF (limit 64); clock pins 131.88 ps | lane sign-off, lane-touch-5 | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | lane sign-off, lane-touch-5 | met |
-| Insertion delay, both levels | at most 4.6 ns | 6.062 ns flat (u_select/_12209_/CLK); top-eco-4 4.854 ns | checks/flat_timing.tcl on top-eco-5 | missed |
+| Insertion delay, both levels | at most 4.6 ns | 5.563 ns flat (u_select/_12144_/CLK); top-eco-5 6.062 ns | checks/flat_timing.tcl on top-touch-1 | missed |
 | Lane utilization | 52% after routing | 52.8% | checks/floorplan.tcl on lane-touch-5 | missed by 0.8 points |
 | Lane DRC, LVS, antenna | clean | clean | lane sign-off, lane-touch-5 | met |
 | Lane static IR drop | 1.0% | pass (pin-fed) | lane sign-off, lane-touch-5 | met |
 | Channels between lanes | at most 25 um | 20.16 um | top-place-2 | met at placement |
 | Strip aspect | 6:1 | 6.00:1 (6,486.72 x 1,081.08 um) | top-place-2 | met at placement |
-| Top setup, slow corner, 140 MHz | slack at least 0 | -0.006 ns on 1 endpoint; top-eco-4 -0.146 ns | top sign-off, top-eco-5 | missed |
-| Top hold, every mode, slow and fast | slack at least 0 | +0.033 ns (fast); top-eco-4 -0.114 ns | top sign-off, top-eco-5 | met |
-| Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 2,801.5 ps on 4 ring_clk pins, ring_clk skew 2.059 ns, clk skew 0.288 ns; top-eco-4 204.08 ps, skew met | top sign-off, top-eco-5 | missed |
-| Top electrical limits | Liberty limits | slew 3.152 ns on 3 pins of one ring_clk net; top-eco-4 pass | top sign-off, top-eco-5 | missed |
-| Top DRC, LVS, antenna, routing, equivalence, RTL comparison | clean | clean | top sign-off, top-eco-5 | met |
-| Top static IR drop | 0.6% | VDD 0.570%, VSS 0.471% (top-eco-4: 0.41%, 0.47%) | top sign-off, top-eco-5 | met, thin on VDD |
-| Flat timing, both levels | slack at least 0 | func setup -0.467 ns, hold -0.087 ns (fast); top-eco-4 -0.423 and -0.188 ns | checks/flat_timing.tcl on top-eco-5 | missed |
-| Clock gating | at least 92% of flops | 93.6% | checks/gating.py on the final netlists of top-eco-5 | met |
-| Idle power | at most 15% of full load, no SRAM enabled | 4.7% (9.77 of 210.1 mW), no SRAM enabled | checks/power.sh on the final netlists of top-eco-5, typical, with parasitics | met |
-| Partial load power | at most 65% of full load | 60.7% (132.4 of 218.2 mW) | checks/power.sh on the final netlists of top-eco-5 | met |
-| BIST on all nine macros | pass in final-netlist simulation | pass | checks/bist_flat.sh on top-eco-5 | met |
-| Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | checks/scan_shift.sh on top-eco-5 | met |
-| Four-state, control outputs known after reset | no unknown | scan_out unknown until loaded | checks/fourstate.sh on top-eco-5 | missed |
+| Top setup, slow corner, 140 MHz | slack at least 0 | +0.005 ns; top-eco-5 -0.006 ns | top sign-off, top-touch-1 | met, thin margin |
+| Top hold, every mode, slow and fast | slack at least 0 | +0.033 ns | top sign-off, top-touch-1 | met |
+| Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 137.77 ps; port skew 0.370 ns; top-eco-5 2,801.5 ps and ring_clk skew 2.059 ns | top sign-off, top-touch-1 | met |
+| Top electrical limits | Liberty limits | pass; top-eco-5 slew 3.152 ns on one ring_clk net | top sign-off, top-touch-1 | met |
+| Top DRC, LVS, antenna, routing, equivalence, RTL comparison | clean | clean (DRC 3,214 s) | top sign-off, top-touch-1 | met |
+| Top static IR drop | 0.6% | VDD 0.41%, VSS 0.47%; top-eco-5 VDD 0.570%, VSS 0.471% | top sign-off, top-touch-1 | met |
+| Antenna ratios, strict deck over the top GDS | 200 without a diode | 200.58 on one net (u_ingress/net13306); top-eco-5 none over | checks/antenna_strict.sh on top-touch-1 | missed by 0.3% |
+| Flat timing, both levels | slack at least 0 | func setup -0.066 ns (slow), hold +0.024 ns (fast); top-eco-5 -0.467 and -0.087 ns | checks/flat_timing.tcl on top-touch-1 | missed |
+| Clock gating | at least 92% of flops | 93.6% | checks/gating.py on the final netlists of top-touch-1 | met |
+| Idle power | at most 15% of full load, no SRAM enabled | 4.6%, no SRAM enabled | checks/power.sh on the final netlists of top-touch-1, typical, with parasitics | met |
+| Partial load power | at most 65% of full load | 60.6% | checks/power.sh on the final netlists of top-touch-1 | met |
+| BIST on all nine macros | pass in final-netlist simulation | pass | checks/bist_flat.sh on top-touch-1 | met |
+| Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | checks/scan_shift.sh on top-touch-1 | met |
+| Four-state, control outputs known after reset | no unknown | scan_out unknown until loaded | checks/fourstate.sh on top-touch-1 | missed |
 
 ## Build and test
 
@@ -93,63 +95,64 @@ content of its inputs changes.
 | rtl/ | SystemVerilog: package, wrappers (rtl/lib), lane (rtl/lane), top (rtl/top) |
 | model/ | bit-exact reference model, case generator, model tests |
 | tb/ | self-checking top-level testbench |
-| tests/cases/ | generated test cases, one folder per bench run |
+| tests/cases/ | generated test cases, one folder per bench run; tests/cases/checks holds a bad input for each own check, on which that check must fail |
 | constraints/ | SDC by block and mode |
 | flow/ | Tcl flow: shared procedures, per-stage scripts, per-block setup and floorplan |
 | designs/, signoff/ | sign-off configurations; the locked limits are signoff/*.limits.toml |
-| checks/ | the project's own checks: floorplan and scan, clock gating, four-state, flat timing and insertion delay, power, scan shift, flat BIST |
+| checks/ | the project's own checks: floorplan and scan, clock gating, four-state, flat timing and insertion delay, power, scan shift, flat BIST, strict antenna ratios |
 | ci/ | the top's black-box synthesis settings for CI's early check |
 | runs/ | run table, records and signoff.csv |
 
 ## Status
 
-Figures here are from commits 1cef90b (the top's run of record top-eco-5, flow
-of commit 9a51d5f), 9a80300 (the top's earlier sign-off run top-eco-4) and
+Figures here are from commits 431618b (the top's run of record top-touch-1,
+flow of commit 4e3ea2a), 1cef90b (the top's earlier sign-off run top-eco-5) and
 9b75a22 (the lane's run of record lane-touch-5); runs/runs.rst lists the runs
 with a record of each.
 
 Closed: specification, interface and review table; reference model and cases;
 RTL at full size, frozen at commit e9d211e; testbench passing every run at both
 levels, with coverage and mutants; both levels routed to GDS by `make`, with an
-ECO stage at each level. The lane is signed off (SIGNOFF PASS, 29 passed, run
-lane-touch-5, runs/lane_touch.rst). The top was rebuilt on that lane with the
-grid, synthesis and ECO changes of runs/top_rebuild.rst. Its sign-off run
-top-eco-5 passes DRC, LVS, equivalence, the RTL comparison, gate simulation,
-crossings, routing, antenna, grid, IR drop (VDD 0.570%, VSS 0.471%), power,
-mutants, coverage and hold in every mode at every corner (+0.033 ns); top-eco-4 had also passed DRC with the new
-TopMetal2 bridges, IR drop (VDD 0.41%, VSS 0.47%), the electrical limits and
-port skew (0.450 ns). The own checks on the final netlists of top-eco-5 pass
-the top's floorplan, clock gating (93.6%), idle and partial-load power, the
-scan shift through all 16 chains and the flat BIST on all nine SRAMs.
+ECO stage and a touch-up stage at each level. Both levels give SIGNOFF PASS.
+The lane's run lane-touch-5 passes 29 checks (runs/lane_touch.rst). The top's
+run top-touch-1 passes 30, among them DRC, LVS, equivalence, the RTL
+comparison, gate simulation, crossings, the electrical and clock limits (clock
+pins 137.77 ps at the typical corner, port skew 0.370 ns), IR drop (VDD 0.41%,
+VSS 0.47%), setup (+0.005 ns) and hold (+0.033 ns) in every mode at every
+corner (runs/top_eco_6.rst). The own checks on its final netlists pass the
+top's floorplan, clock gating (93.6%), idle and partial-load power (4.6% and
+60.6% of full load), the scan shift through all 16 chains and the flat BIST on
+all nine SRAMs.
 
-The top's detailed route no longer stalls: each antenna round runs in a session
-of its own, since `repair_antennas` set the global router up only on its first
-use in a session and then tore up 178 nets for 29 (runs/top_route_7.rst).
+The top's ECO now splits a slow clock driver where its loads lie apart and
+moves none to the centre of loads that are spread, buffers the lockup latches
+that drive the lanes' scan inputs, and gives the input ports 0.25 ns of hold
+slack at the top, since the port budgets count from the mean clock arrival,
+which in flat timing takes in the lanes' registers too. A touch-up stage after
+it removes chains of rebuffer cells that setup repair had strung on a side path.
+Flat timing now reads the cells' Liberty of the flow platform, which the flow
+and sign-off use; the kit's newer copy read a lane path 0.34 ns slower.
 
 Open, each with its figure in signoff/pending:
 
-- Top setup -0.006 ns on one endpoint in u_select (top-eco-5). In top-eco-4 the
-  flow had timed three clone clock gates without parasitics, because their
-  names held a bare slash, and sign-off read setup -0.146 ns and hold
-  -0.114 ns there; the ECO now escapes those names.
-- Top clock and electrical limits (top-eco-5): the ECO's first round moved the
-  driver of `clknet_5_14_0_u_ring/_0035_` to the centre of its six loads, which
-  sit in two groups 600 um apart, and the rerouted net took 0.81 pF. Its pins
-  see 2.8 ns of slew at the typical corner (limit 150 ps for clock pins), and
-  ring_clk port skew is 2.059 ns against 1.5 ns.
-- Flat timing: func setup -0.467 ns (a lockup latch into a lane 2 scan input),
-  hold -0.087 ns at the fast corner from `pix_sol`; insertion delay 6.062 ns
-  flat against 4.6 ns at `u_select/_12209_/CLK`, a register that the ECO's
-  clock-leaf split left 1 mm from the rest of its leaf (top-eco-5).
+- Flat timing: func setup -0.066 ns at the slow corner on a path from the top
+  into lane 0 (u_row_header/_2160_ to u_lane0/u_control/_374_), which the
+  lane's timing view hides, and -0.059 ns at res_data[18] against the mean
+  clock arrival over both levels. Hold is met in every mode.
+- Insertion delay 5.563 ns flat against 4.6 ns at `u_select/_12144_/CLK`. The
+  twin that the ECO's split gave its clock leaf hangs on a 0.66 pF wire, which
+  the ECO's incremental global route took round the lanes through the channels.
 - Four-state simulation of the final netlists: scan_out is unknown after reset
   until the chain-end flops, which have no reset, are loaded.
 - Lane utilization 52.8% against 52%.
+- Strict antenna deck over the top GDS: one net at a ratio of 200.58 against
+  200, which the kit's deck and sign-off's antenna check pass.
 
-Known weaknesses: the lane's setup margin is 11.5 ps; the flat BIST does not
-detect two swapped SRAM data bits, which LVS and equivalence cover; the
-antennas of nets across the lane edge rest on the diodes placed beside the lane
-pins, and a stricter antenna deck than sign-off's was not run over the top's
-GDS; the ECO's clock edits (the leaf split at the median, the move of a slow
-driver to the centre of its loads) can leave a register or a net on a long
-wire; the top ECO's routing runs in the ECO's own session and spent 27 minutes
-in one single-threaded router iteration in top-eco-5.
+Known weaknesses: the setup margins are thin (lane 11.5 ps, top 5 ps); the
+ECO's incremental global route detours some long clock nets round the lanes
+(5.0 mm of wire for 1.4 mm of pins in one stopped run), which no stage guards
+against; the flat BIST does not detect two swapped SRAM data bits, which LVS and
+equivalence cover; the top ECO's routing runs in the ECO's own session and can
+spend twenty minutes or more in one single-threaded router iteration; the power
+and four-state checks read the kit's cell Liberty, a newer revision than the one
+that the flow and sign-off time with.
