@@ -47,6 +47,7 @@ top-eco-5                 9a51d5f  ECO round 4   -0.01     -0.01     +0.03      
 top-eco-split (stopped)   n/a      ECO round 2   -5.11     -391.89   +0.02      0         n/a  n/a             n/a
 top-eco-6                 4e3ea2a  ECO round 4   -0.18     -0.42     +0.01      0         0    30,833          727,237
 top-touch-1               4e3ea2a  touch-up      +0.01     0.00      +0.03      0         0    30,817          727,139
+top-touch-2 (not kept)    n/a      touch-up      -0.01     -0.02     +0.03      0         0    n/a             n/a
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
@@ -78,4 +79,5 @@ top-eco-5 slack the flow's own after its fourth.
 top-eco-split ran the new clock split alone on the route of top-route-7 and was stopped in its third round;
 top-eco-6 ran it with the lockup buffers and input padding of commit 4e3ea2a, its slack the flow's own after its
 fourth round. top-touch-1 is the top's touch-up stage on top-eco-6, its slack the flow's own
-(``reports/timing_func_slow.txt``), and it is the top's run of record (runs/top_eco_6.rst).
+(``reports/timing_func_slow.txt``), and it is the top's run of record (runs/top_eco_6.rst). top-touch-2 added a setup margin and an antenna
+margin to that stage and was not kept.

@@ -136,6 +136,13 @@ some to drivers 1.4 mm away, and the moved nets, without extracted wires, then r
 -1.23 ns and 182 hold misses, whose repair added 168 hold buffers and 1,002 nets to route again.
 It was stopped and not kept.
 
+A second variant (top-touch-2) repaired setup to a margin of 0.15 ns by sizing and pin swaps (18
+cells resized, 6 pin swaps, 41 nets routed again) and then ran ``repair_antennas -ratio_margin 10``.
+Its own repair read +0.158 ns, but the route's antenna round put a diode on the 0.29 pF net of
+``u_ingress/place8589``, and the extracted database read func setup -0.01 ns at the slow corner on
+u_ingress/_686_ to u_ingress/_599_, against +0.01 ns for top-touch-1. It was not kept, and no
+sign-off ran on it.
+
 Strict antenna deck
 -------------------
 
