@@ -124,6 +124,12 @@ top's floorplan, clock gating (93.6%), idle and partial-load power (4.6% and
 60.6% of full load), the scan shift through all 16 chains and the flat BIST on
 all nine SRAMs.
 
+One `make signoff` at commit 7e5db2f, on a clean checkout whose build folder
+kept every stage (all stage keys unchanged, so nothing was routed again), gave
+SIGNOFF PASS pss_lane (29 passed) and SIGNOFF PASS bogda_pss (31 passed, DRC
+3,065 s) and ran the own checks, of which 5 of 9 pass. A build from an empty
+build folder was not run in this pass.
+
 The top's ECO now splits a slow clock driver where its loads lie apart and
 moves none to the centre of loads that are spread, buffers the lockup latches
 that drive the lanes' scan inputs, and gives the input ports 0.25 ns of hold
