@@ -143,7 +143,8 @@ TOP_SRAM := RM_IHPSG13_2P_256x16_c2_bm_bist
 # the top's GDS takes the routed lane's own
 top-final: top-route
 	$(call stage,bogda_pss,6_final,6_final.odb,build/bogda_pss/5_route.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) $(FINAL_TCL) constraints/bogda_pss/func.sdc flow/lib/touch.tcl flow/bogda_pss/clock_taps.tcl flow/bogda_pss/clock_split.tcl flow/bogda_pss/eco.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/eco.tcl)
-	$(call stage,bogda_pss,6_touch,6_touch.odb,build/bogda_pss/6_final.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) $(FINAL_TCL) flow/lib/touch.tcl constraints/bogda_pss/func.sdc flow/bogda_pss/touch.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/touch.tcl)
+	$(call stage,bogda_pss,6_reroute,6_reroute.odb,build/bogda_pss/6_final.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) $(FINAL_TCL) flow/bogda_pss/reroute.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/reroute.tcl)
+	$(call stage,bogda_pss,6_touch,6_touch.odb,build/bogda_pss/6_reroute.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) $(FINAL_TCL) flow/lib/touch.tcl constraints/bogda_pss/func.sdc flow/bogda_pss/touch.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/touch.tcl)
 	$(call stage,bogda_pss,6_report,6_final.def,build/bogda_pss/6_touch.odb $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) flow/final.tcl,env FINAL_STAGE=6_touch $(call openroad_stage,final))
 	$(call stage,bogda_pss,6_timing,reports/timing_shift_fast.txt,build/bogda_pss/6_final.def $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) $(TOP_SDC) flow/timing.tcl,env FINAL_STAGE=6_touch $(timing_stage))
 	$(call stage,bogda_pss,6_gds,6_final.gds,build/bogda_pss/6_final.def build/pss_lane/6_final.gds flow/stream.py,$(call stream_stage,bogda_pss,$(KIT_DIR)/sg13g2_sram/gds/$(TOP_SRAM).gds build/pss_lane/6_final.gds,$(KIT_DIR)/sg13g2_sram/lef/$(TOP_SRAM).lef build/pss_lane/views/pss_lane.lef))

@@ -38,7 +38,7 @@ Port            Width  Dir  Clock         Reset value  Function
 ``test_mode``   1      in                              scan test mode, 0 in functional use
 ``scan_en``     1      in                              scan shift enable, 0 in functional use
 ``scan_in``     16     in   test clock                 scan chain inputs
-``scan_out``    16     out  test clock    none         scan chain outputs
+``scan_out``    16     out  test clock    0            scan chain outputs, 0 while ``test_mode`` is 0
 ==============  =====  ===  ============  ===========  ===========================================
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. ``res_valid``,

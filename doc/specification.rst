@@ -576,7 +576,10 @@ Top chain                         Content
 ================================  =====================================================
 
 ``test_mode`` forces every clock gate on and bypasses the reset synchronizers. No
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage. Each ``scan_out`` bit leaves through an
+AND gate with ``test_mode``, added at the top's layout, so that it is 0 in
+functional use. The flops at the chain ends have no reset, and without the gate
+the outputs were unknown after reset until the chains were loaded.
 
 RTL freeze
 ----------

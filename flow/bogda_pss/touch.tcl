@@ -7,9 +7,9 @@ source flow/lib/eco.tcl
 source flow/lib/touch.tcl
 set_thread_count $num_threads
 
-load_stage 6_final {slow fast}
-extract_saved 6_final
-read_parasitics $out/6_final {slow fast}
+load_stage 6_reroute {slow fast}
+extract_saved 6_reroute
+read_parasitics $out/6_reroute {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 report_timing_summary $out/reports/touch_before.txt
@@ -63,7 +63,14 @@ dict for {inst -} $rebuffers {
 }
 puts "touch: $removed rebuffer cells removed"
 
-if {[catch {repair_timing -setup -skip_last_gasp -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
+# The rerouted clock nets of 6_reroute clock some u_select registers up to 1.4 ns earlier, and the hold cells that
+# the ECO put ahead of them then cost setup (-0.995 ns before repair, -0.049 ns after sizing alone). Hold cells on
+# paths short of the margin below become the shortest delay cell that keeps the hold margin.
+puts "touch: [trade_hold_cells $hold_margin 0.12] hold cells shortened"
+
+# The lane's timing view hides part of a path into a lane, and the port budgets count from the mean clock arrival
+# over both levels in flat timing: a top-to-lane path read -0.066 ns flat and +0.005 ns here (run top-touch-1).
+if {[catch {repair_timing -setup -setup_margin 0.12 -skip_last_gasp -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
     puts "touch: setup repair stopped, $message"
 }
 if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {

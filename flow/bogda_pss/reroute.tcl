@@ -1,0 +1,144 @@
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/route.tcl
+source flow/lib/eco.tcl
+set_thread_count $num_threads
+
+set report $out/reports/reroute_drc.rpt
+
+# antenna round with a ratio margin, in a session of its own (see detail_route.tcl)
+if {[info exists ::env(ANTENNA_ROUND)]} {
+    load_stage 6_reroute_routed slow
+    # The strict antenna deck read 200.58 on a net that check_antennas put at 199.2 (run top-touch-1), so nets
+    # within 5% of the limit get a diode as well.
+    repair_antennas sg13g2_antennanp -ratio_margin 5 -allow_congestion
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas -report_file $out/reports/reroute_antennas.txt]
+    if {$antennas} {
+        error "$antennas antenna violations left after the margin round"
+    }
+    set violations [router_violations $report]
+    if {$violations} {
+        error "detailed routing left $violations violations, see $report"
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_supplies 1
+    save_stage 6_reroute
+    exit
+}
+
+# nets whose guides run over twice their pin box and at least min_excess um more
+proc detoured_nets {min_excess} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set length 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            incr length [expr {max([$box dx], [$box dy])}]
+        }
+        set box [$net getTermBBox]
+        set span [expr {[$box dx] + [$box dy]}]
+        if {$length > 2 * $span && $length - $span > $min_excess * $micron} {
+            puts [format "reroute: %s, %.0f um of guides for %.0f um of pins" [$net getName] \
+                [expr {$length / $micron}] [expr {$span / $micron}]]
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# scan outputs held low while test_mode is 0, so that the chain ends' unreset flops never reach them
+proc gate_scan_outputs {gate_cell buffer_cell group} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm test_mode] getNet]
+    set gates {}
+    foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {
+            expr {[string match {scan_out\[*\]} [$bterm getName]] ? [$bterm getName] : [continue]}}]] {
+        set net [[$block findBTerm $port] getNet]
+        regexp {\[([0-9]+)\]} $port - index
+        set chain [odb::dbNet_create $block scan_chain_end_$index]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $chain
+        }
+        set gate [odb::dbInst_create $block [$db findMaster $gate_cell] scan_out_gate_$index]
+        [$gate findITerm A] connect $chain
+        [$gate findITerm X] connect $net
+        set box [[$block findBTerm $port] getBBox]
+        $gate setLocation [$box xMin] [expr {[[$block getCoreArea] yMax] - 20000}]
+        $gate setPlacementStatus PLACED
+        lappend gates $gate
+    }
+    if {![llength $gates]} {
+        error "reroute: no scan_out port found"
+    }
+
+    # test_mode's input buffer already drives the test enables, so the gates get buffers of their own
+    for {set first 0} {$first < [llength $gates]} {incr first $group} {
+        set members [lrange $gates $first [expr {$first + $group - 1}]]
+        set label scan_out_enable_[expr {$first / $group}]
+        set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] $label]
+        set net [odb::dbNet_create $block $label]
+        [$buffer findITerm A] connect $enable
+        [$buffer findITerm X] connect $net
+        foreach gate $members {
+            [$gate findITerm B] connect $net
+        }
+        $buffer setLocation {*}[instance_centre $members]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "reroute: [llength $gates] scan outputs gated by test_mode"
+}
+
+load_stage 6_final slow
+remove_fillers
+set before [net_pins]
+
+# The ECO's incremental global route took some long nets round the lanes through the channels and along the
+# die's south edge (4.7 mm of wire for 1.0 mm of pins on a clock net of u_select, 1.44 ns at its twin, run
+# top-touch-1). Routed again in a new session, the same nets took direct paths. Each gets one load disconnected
+# before the incremental route starts, since a net whose pins stay as they were is not routed again.
+set detoured [detoured_nets 500]
+set held {}
+foreach net $detoured {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            lappend held $iterm $net
+            break
+        }
+    }
+}
+global_route -start_incremental
+foreach {iterm net} $held {
+    $iterm connect $net
+    odb::dbWire_destroy [$net getWire]
+}
+puts "reroute: [llength $detoured] detoured nets to route again"
+
+gate_scan_outputs sg13g2_and2_2 sg13g2_buf_2 8
+
+detailed_placement
+set touched 0
+dict for {name places} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+global_route -end_incremental
+puts "reroute: $touched changed nets to route"
+route_in_detail $report
+save_stage 6_reroute_routed
+
+exec env ANTENNA_ROUND=1 [info nameofexecutable] -exit -no_init -threads $num_threads [info script] >@stdout 2>@stderr
+file delete $out/6_reroute_routed.odb
