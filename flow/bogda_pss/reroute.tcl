@@ -7,12 +7,63 @@ set_thread_count $num_threads
 
 set report $out/reports/reroute_drc.rpt
 
-# antenna round with a ratio margin, in a session of its own (see detail_route.tcl)
+# Gate pins whose cumulative antenna ratio on some layer is above fraction of the rule's, from check_antennas'
+# verbose report, as a list of net and pin names
+proc marginal_antenna_pins {fraction report} {
+    check_antennas -verbose -report_file $report
+    set pins {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^Net: (.+)$} $line - net]} continue
+        if {[regexp {^Pin: +(\S+)} $line - pin]} continue
+        if {[regexp {^Cumulative area ratio: +([0-9.]+)$} $line - ratio]} continue
+        if {[regexp {^Required ratio: +([0-9.]+) \(Cumulative area\)} $line - required]
+                && $required > 0 && $ratio > $fraction * $required && ![dict exists $pins $pin]} {
+            dict set pins $pin $net
+            puts [format "reroute: %s on %s at %.2f of %.0f" $pin $net $ratio $required]
+        }
+    }
+    close $channel
+    if {![info exists net]} {
+        error "reroute: no net in $report"
+    }
+    return $pins
+}
+
+# Diodes on pins near the antenna limit, in a session of its own (see detail_route.tcl). The strict antenna deck
+# read 200.58 on u_ingress/net13306, where check_antennas read 199.99 against 200 (run top-touch-1), and
+# repair_antennas -ratio_margin 5 added no diode there.
 if {[info exists ::env(ANTENNA_ROUND)]} {
     load_stage 6_reroute_routed slow
-    # The strict antenna deck read 200.58 on a net that check_antennas put at 199.2 (run top-touch-1), so nets
-    # within 5% of the limit get a diode as well.
-    repair_antennas sg13g2_antennanp -ratio_margin 5 -allow_congestion
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set pins [marginal_antenna_pins 0.95 $out/reports/reroute_antenna_ratios.txt]
+    set before [net_pins]
+    global_route -start_incremental
+    set count 0
+    dict for {pin name} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set net [$block findNet $name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            error "reroute: $pin on $name not found"
+        }
+        set label antenna_margin_[incr count]
+        set cell [odb::dbInst_create $block $diode $label]
+        [$cell findITerm A] connect $net
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+    }
+    puts "reroute: $count diodes near the antenna limit"
+    detailed_placement
+    dict for {name places} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
     set antennas [check_antennas -report_file $out/reports/reroute_antennas.txt]
     if {$antennas} {
@@ -53,11 +104,13 @@ proc detoured_nets {min_excess} {
     return $nets
 }
 
-# scan outputs held low while test_mode is 0, so that the chain ends' unreset flops never reach them
-proc gate_scan_outputs {gate_cell buffer_cell group} {
+# Scan outputs held low while test_mode is 0, so that the chain ends' unreset flops never reach them. Each port
+# keeps a buffer of its own after the gate.
+proc gate_scan_outputs {gate_cell port_cell enable_cell group} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set enable [[$block findBTerm test_mode] getNet]
+    set top [[$block getCoreArea] yMax]
     set gates {}
     foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {
             expr {[string match {scan_out\[*\]} [$bterm getName]] ? [$bterm getName] : [continue]}}]] {
@@ -68,12 +121,19 @@ proc gate_scan_outputs {gate_cell buffer_cell group} {
             $iterm disconnect
             $iterm connect $chain
         }
+        set gated [odb::dbNet_create $block scan_out_gated_$index]
         set gate [odb::dbInst_create $block [$db findMaster $gate_cell] scan_out_gate_$index]
         [$gate findITerm A] connect $chain
-        [$gate findITerm X] connect $net
-        set box [[$block findBTerm $port] getBBox]
-        $gate setLocation [$box xMin] [expr {[[$block getCoreArea] yMax] - 20000}]
-        $gate setPlacementStatus PLACED
+        [$gate findITerm X] connect $gated
+        set buffer [odb::dbInst_create $block [$db findMaster $port_cell] scan_out_buffer_$index]
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $net
+        set x [[[$block findBTerm $port] getBBox] xMin]
+        $gate setLocation $x [expr {$top - 20000}]
+        $buffer setLocation $x [expr {$top - 10000}]
+        foreach inst [list $gate $buffer] {
+            $inst setPlacementStatus PLACED
+        }
         lappend gates $gate
     }
     if {![llength $gates]} {
@@ -84,8 +144,8 @@ proc gate_scan_outputs {gate_cell buffer_cell group} {
     for {set first 0} {$first < [llength $gates]} {incr first $group} {
         set members [lrange $gates $first [expr {$first + $group - 1}]]
         set label scan_out_enable_[expr {$first / $group}]
-        set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] $label]
-        set net [odb::dbNet_create $block $label]
+        set buffer [odb::dbInst_create $block [$db findMaster $enable_cell] $label]
+        set net [odb::dbNet_create $block ${label}_net]
         [$buffer findITerm A] connect $enable
         [$buffer findITerm X] connect $net
         foreach gate $members {
@@ -123,7 +183,7 @@ foreach {iterm net} $held {
 }
 puts "reroute: [llength $detoured] detoured nets to route again"
 
-gate_scan_outputs sg13g2_and2_2 sg13g2_buf_2 8
+gate_scan_outputs sg13g2_and2_1 sg13g2_buf_4 sg13g2_buf_2 8
 
 detailed_placement
 set touched 0
