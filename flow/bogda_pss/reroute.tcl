@@ -64,15 +64,8 @@ if {[info exists ::env(ANTENNA_ROUND)]} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-    set antennas [check_antennas -report_file $out/reports/reroute_antennas.txt]
-    if {$antennas} {
-        error "$antennas antenna violations left after the margin round"
-    }
-    set violations [router_violations $report]
-    if {$violations} {
-        error "detailed routing left $violations violations, see $report"
-    }
+    route_in_detail $report
+    file delete $out/reports/reroute_antenna_ratios.txt
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
