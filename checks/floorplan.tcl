@@ -72,8 +72,24 @@ proc port_boxes {bterm} {
     return $boxes
 }
 
+# a net that buffers carry from the test_mode port
+proc from_test_mode {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "test_mode"} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # the sinks that carry a chain on from a net: scan inputs of flops, a lane's scan input and scan outputs of the
-# block, found through buffers, inverters and lockup latches
+# block, found through buffers, inverters, lockup latches and AND gates that test_mode opens
 proc chain_sinks {net partition} {
     set sinks {}
     set queue [list $net]
@@ -105,6 +121,9 @@ proc chain_sinks {net partition} {
                 }
             } elseif {[regexp {^sg13g2_dl} $master] && $pin eq "D" && [[$inst findITerm Q] getNet] ne "NULL"} {
                 lappend queue [[$inst findITerm Q] getNet]
+            } elseif {[regexp {^sg13g2_and2} $master] && $pin eq "A" && [from_test_mode [[$inst findITerm B] getNet]]
+                    && [[$inst findITerm X] getNet] ne "NULL"} {
+                lappend queue [[$inst findITerm X] getNet]
             }
         }
     }

@@ -26,8 +26,24 @@ read_verilog $::env(TOP_NETLIST)
 link_design bogda_pss
 set block [ord::get_db_block]
 
-# the sinks that carry a chain on from a net, found through buffers, inverters and lockup latches: scan inputs of
-# flops and scan outputs of the block, each with the number of inversions on the way
+# a net that buffers carry from the test_mode port
+proc from_test_mode {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "test_mode"} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# the sinks that carry a chain on from a net, found through buffers, inverters, lockup latches and AND gates that
+# test_mode opens: scan inputs of flops and scan outputs of the block, each with the number of inversions on the way
 proc chain_sinks {net} {
     set sinks {}
     set queue [list $net 0]
@@ -54,6 +70,8 @@ proc chain_sinks {net} {
                 lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]
             } elseif {$pin eq "D" && [regexp {^sg13g2_dl} $master]} {
                 lappend queue [[$inst findITerm Q] getNet] $inverted
+            } elseif {$pin eq "A" && [regexp {^sg13g2_and2} $master] && [from_test_mode [[$inst findITerm B] getNet]]} {
+                lappend queue [[$inst findITerm X] getNet] $inverted
             }
         }
         set queue [lmap item $queue {expr {$item eq "NULL" ? [continue] : $item}}]

@@ -7,6 +7,164 @@ source flow/lib/eco.tcl
 source flow/lib/touch.tcl
 set_thread_count $num_threads
 
+# The lane's timing views are written with ideal input edges and give scalar setup and hold constraints, so a slow
+# edge at a lane input costs time inside the lane that the top does not see. hdr_base[0] reached u_lane0 with
+# 1.69 ns of slew from a sg13g2_buf_2 on 0.48 pF, and its dlygate inside the lane then took 1.47 ns, so that flat
+# timing read -0.061 ns where the top read +0.49 ns (run top-reroute-1). Buffers that drive lane inputs with more
+# than limit ns of slew at the slow corner become sg13g2_buf_8.
+proc sharpen_lane_inputs {limit} {
+    set drivers {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name==pss_lane"] -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {$driver ne ""} {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+            replace_cell $cell sg13g2_buf_8
+            incr count
+        }
+    }
+    return $count
+}
+
+# nearest clock gate or port up a clock net's buffers
+proc clock_root {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return port
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# nets of the clock trees driven by buffers: each with its driver's arrival at the slow corner, place, loads and
+# root
+proc clock_leaves {} {
+    set nets {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        dict set nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set nets $net 1
+        }
+    }
+    set leaves {}
+    foreach net [dict keys $nets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set arrival [get_property [sta::find_pin [$driver getName]] arrival_max_rise]
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        dict set leaves $net [list $arrival {*}[[$driver getInst] getLocation] $loads [clock_root $net]]
+    }
+    return $leaves
+}
+
+# the latest leaf of the same root as a clock pin's net, near the pin and driven between earliest and latest ns
+proc earlier_leaf {leaves iterm earliest latest radius} {
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set root [lindex [dict get $leaves [$iterm getNet]] 4]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    dict for {leaf entry} $leaves {
+        lassign $entry arrival leaf_x leaf_y loads leaf_root
+        if {$leaf_root ne $root || $loads >= 8 || $arrival > $latest || $arrival < $earliest} continue
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $radius * $micron} continue
+        if {$best eq "" || $arrival > [lindex [dict get $leaves $best] 0]} {
+            set best $leaf
+        }
+    }
+    return $best
+}
+
+proc move_clock_pin {leaves_name iterm leaf} {
+    upvar $leaves_name leaves
+    $iterm disconnect
+    $iterm connect $leaf
+    dict set leaves $leaf [lreplace [dict get $leaves $leaf] 3 3 [expr {[lindex [dict get $leaves $leaf] 3] + 1}]]
+}
+
+# Registers clocked later than limit ns at the slow corner move to a clock net of the same gate or port within
+# radius um that is driven at least 0.1 ns before the limit and at most 1.1 ns before the register, the latest such
+# net first. Where a gate's registers find none, the gate's own clock pin moves up its tree by as much. The top's
+# latest registers hang on far leaves of the delayed register tree (u_lane_reset/_08_ at 4.748 ns behind a buffer
+# 1.5 mm from its driver, run top-reroute-1), against 4.6 ns of insertion delay over both levels.
+proc advance_late_registers {limit radius} {
+    set leaves [clock_leaves]
+    set count 0
+    set gates {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival <= $limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} continue
+        if {![dict exists $leaves [$iterm getNet]]} continue
+        set leaf [earlier_leaf $leaves $iterm [expr {$arrival - 1.1}] [expr {$limit - 0.1}] $radius]
+        if {$leaf ne ""} {
+            move_clock_pin leaves $iterm $leaf
+            puts [format "touch: %s at %.3f ns moved to %s, driven at %.3f ns" [get_full_name $pin] $arrival \
+                [$leaf getName] [lindex [dict get $leaves $leaf] 0]]
+            incr count
+            # a flop that takes this one's output straight, such as a synchronizer's second stage, goes with it,
+            # so that no hold cell comes between them
+            set output [[[$iterm getInst] findITerm Q] getNet]
+            foreach next [expr {$output eq "NULL" ? {} : [$output getITerms]}] {
+                set inst [$next getInst]
+                if {[[$next getMTerm] getName] ne "D" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+                set clock [$inst findITerm CLK]
+                if {[$clock getNet] eq $leaf} continue
+                move_clock_pin leaves $clock $leaf
+                puts "touch: [$inst getName] follows it"
+                incr count
+            }
+            continue
+        }
+        set gate [lindex [dict get $leaves [$iterm getNet]] 4]
+        if {$gate eq "port" || $gate eq "" || ![string match sg13g2_*gcp* [[$gate getMaster] getName]]} {
+            puts [format "touch: %s at %.3f ns has no earlier leaf near it" [get_full_name $pin] $arrival]
+            continue
+        }
+        if {![dict exists $gates $gate] || [dict get $gates $gate] < $arrival - $limit} {
+            dict set gates $gate [expr {$arrival - $limit}]
+        }
+    }
+    dict for {gate excess} $gates {
+        set iterm [$gate findITerm CLK]
+        if {![dict exists $leaves [$iterm getNet]]} {
+            puts "touch: clock gate [$gate getName] is not on a leaf"
+            continue
+        }
+        set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+        set leaf [earlier_leaf $leaves $iterm [expr {$arrival - $excess - 0.5}] [expr {$arrival - $excess - 0.1}] $radius]
+        if {$leaf eq ""} {
+            puts [format "touch: clock gate %s, %.3f ns late, has no earlier leaf near it" [$gate getName] $excess]
+            continue
+        }
+        move_clock_pin leaves $iterm $leaf
+        puts [format "touch: clock gate %s at %.3f ns moved to %s, driven at %.3f ns, for %.3f ns" [$gate getName] \
+            $arrival [$leaf getName] [lindex [dict get $leaves $leaf] 0] $excess]
+        incr count
+    }
+    return $count
+}
+
 load_stage 6_reroute {slow fast}
 extract_saved 6_reroute
 read_parasitics $out/6_reroute {slow fast}
@@ -62,6 +220,9 @@ dict for {inst -} $rebuffers {
     }
 }
 puts "touch: $removed rebuffer cells removed"
+
+puts "touch: [advance_late_registers 4.5 250] late clock pins moved to earlier leaves"
+puts "touch: [sharpen_lane_inputs 0.5] lane input drivers made sg13g2_buf_8"
 
 # The rerouted clock nets of 6_reroute clock some u_select registers up to 1.4 ns earlier, and the hold cells that
 # the ECO put ahead of them then cost setup (-0.995 ns before repair, -0.049 ns after sizing alone). Hold cells on
