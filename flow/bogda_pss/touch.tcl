@@ -51,8 +51,8 @@ proc clock_root {net} {
     }
 }
 
-# nets of the clock trees driven by buffers: each with its driver's arrival at the slow corner, place, loads and
-# root
+# nets of the clock trees driven by buffers: each with its driver's arrival at the slow corner, place, loads, root,
+# worst slew at a load and the places of its pins
 proc clock_leaves {} {
     set nets {}
     foreach pin [get_pins -hierarchical */CLK] {
@@ -71,22 +71,36 @@ proc clock_leaves {} {
         }
         if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         set arrival [get_property [sta::find_pin [$driver getName]] arrival_max_rise]
-        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-        dict set leaves $net [list $arrival {*}[[$driver getInst] getLocation] $loads [clock_root $net]]
+        set loads 0
+        set slew 0.0
+        set places {}
+        foreach iterm [$net getITerms] {
+            lappend places [[$iterm getInst] getLocation]
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+        }
+        dict set leaves $net [list $arrival {*}[[$driver getInst] getLocation] $loads [clock_root $net] $slew $places]
     }
     return $leaves
 }
 
-# the latest leaf of the same root as a clock pin's net, near the pin and driven between earliest and latest ns
-proc earlier_leaf {leaves iterm earliest latest radius} {
+# The latest leaf of the same root as a clock pin's net, driven between earliest and latest ns, with its driver
+# within radius um of the pin and a pin within reach um. A leaf whose loads see over 0.16 ns of slew at the slow
+# corner is passed over, and the reach keeps the added wire short: a register moved onto an 800 um leaf 180 um from
+# its nearest load gave the far end 188.73 ps at the typical corner against sign-off's 150 ps.
+proc earlier_leaf {leaves iterm earliest latest radius {reach 150}} {
     set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set root [lindex [dict get $leaves [$iterm getNet]] 4]
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     dict for {leaf entry} $leaves {
-        lassign $entry arrival leaf_x leaf_y loads leaf_root
-        if {$leaf_root ne $root || $loads >= 8 || $arrival > $latest || $arrival < $earliest} continue
+        lassign $entry arrival leaf_x leaf_y loads leaf_root slew places
+        if {$leaf_root ne $root || $loads >= 8 || $arrival > $latest || $arrival < $earliest || $slew > 0.16} continue
         if {abs($leaf_x - $x) + abs($leaf_y - $y) > $radius * $micron} continue
+        set gap [tcl::mathfunc::min {*}[lmap place $places {
+            expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}}]]
+        if {$gap > $reach * $micron} continue
         if {$best eq "" || $arrival > [lindex [dict get $leaves $best] 0]} {
             set best $leaf
         }
