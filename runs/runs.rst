@@ -48,6 +48,10 @@ top-eco-split (stopped)   n/a      ECO round 2   -5.11     -391.89   +0.02      
 top-eco-6                 4e3ea2a  ECO round 4   -0.18     -0.42     +0.01      0         0    30,833          727,237
 top-touch-1               4e3ea2a  touch-up      +0.01     0.00      +0.03      0         0    30,817          727,139
 top-touch-2 (not kept)    n/a      touch-up      -0.01     -0.02     +0.03      0         0    n/a             n/a
+top-reroute-1 (stopped)   5127d81  touch-up      +0.06     0.00      +0.02      0         0    n/a             n/a
+top-reroute-2 (stopped)   b86498c  touch-up      +0.08     0.00      +0.03      0         0    n/a             n/a
+top-reroute-3 (failed)    e047a3a  touch-up      +0.07     0.00      +0.02      0         0    n/a             n/a
+top-reroute-4             4a7ed96  touch-up      +0.06     0.00      +0.03      0         0    30,874          728,356
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
@@ -79,5 +83,8 @@ top-eco-5 slack the flow's own after its fourth.
 top-eco-split ran the new clock split alone on the route of top-route-7 and was stopped in its third round;
 top-eco-6 ran it with the lockup buffers and input padding of commit 4e3ea2a, its slack the flow's own after its
 fourth round. top-touch-1 is the top's touch-up stage on top-eco-6, its slack the flow's own
-(``reports/timing_func_slow.txt``), and it is the top's run of record (runs/top_eco_6.rst). top-touch-2 added a setup margin and an antenna
+(``reports/timing_func_slow.txt``), and it was the top's run of record before top-reroute-4 (runs/top_eco_6.rst). top-touch-2 added a setup margin and an antenna
 margin to that stage and was not kept.
+top-reroute-1 to -4 add the reroute stage after the ECO and extend the touch-up, each from the ECO database of
+top-eco-6, their slack the flow's own (runs/top_reroute.rst). top-reroute-1 and -2 were stopped before the end of
+their sign-off runs, top-reroute-3 failed sign-off's clock-pin slew, and top-reroute-4 is the top's run of record.

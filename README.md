@@ -10,21 +10,20 @@ at 140 MHz as a top level, `bogda_pss`, with four hardened instances of the lane
 partition `pss_lane` (8 hypotheses and two 256x64 SRAMs each) and a 256x16
 two-port SRAM delay line.
 
-The design is **not signed off**. Both levels give SIGNOFF PASS from the
-sign-off tool, but the project's own checks do not all pass, and the top's setup
-margin is 5 ps. The RTL is frozen, the reference model and the testbench are
-complete at full size, and both levels are routed to GDS by `make`. The lane
-partition's sign-off run (lane-touch-5) gives SIGNOFF PASS with 29 checks
-passed, setup +0.0115 ns and hold +0.0324 ns. The top's run of record,
-top-touch-1, gives SIGNOFF PASS with 30 checks passed, setup +0.005 ns and hold
-+0.033 ns. Its own checks miss flat timing across both levels (setup
--0.066 ns), the insertion delay (5.563 ns against 4.6 ns), the four-state check
-of scan_out, the lane's utilization and one net of the strict antenna check.
+The design is **not signed off**: both levels give SIGNOFF PASS from the
+sign-off tool, and the project's own checks pass except the lane's utilization
+(52.8% against 52%). The setup margins are thin. The RTL is frozen, the
+reference model and the testbench are complete at full size, and both levels
+are routed to GDS by `make`. The lane partition's sign-off run (lane-touch-5)
+gives SIGNOFF PASS with 29 checks passed, setup +0.0115 ns and hold
++0.0324 ns. The top's run of record, top-reroute-4, gives SIGNOFF PASS with
+30 checks passed, setup +0.058 ns and hold +0.028 ns. Flat timing over both levels
+reads setup +0.020 ns and hold +0.027 ns, and the insertion delay is 4.471 ns.
 See Status.
 
 ![Routed lane partition pss_lane, 1,602 x 775 um (run lane-touch-5)](doc/images/pss_lane_layout.png)
 
-![Routed top bogda_pss after the ECO and touch-up of run top-touch-1, 6,487 x 1,081 um](doc/images/bogda_pss_layout.png)
+![Routed top bogda_pss after the ECO, reroute and touch-up of run top-reroute-4, 6,487 x 1,081 um](doc/images/bogda_pss_layout.png)
 
 ![Routing congestion of the top's global route (run top-route-7, rebuilt top)](doc/images/bogda_pss_congestion.png)
 
@@ -33,11 +32,11 @@ See Status.
 Figures name their run; runs are listed in runs/runs.rst with a record of each.
 The lane's sign-off figures are from `signoff run signoff/pss_lane.toml --record` on
 the lane of run lane-touch-5 (commit 9b75a22; runs/signoff.csv). The top's are
-from `signoff run signoff/bogda_pss.toml --record` on the top of run top-touch-1
-(commit 431618b, flow of commit 4e3ea2a, on the lane of run lane-touch-5), and the own checks (`make
-own-checks`) ran on the final netlists and parasitics of the top-touch-1 and
-lane-touch-5 sign-off runs, with flat timing from the check of commit
-042514b. Figures of top-eco-5 (commit 1cef90b) are given where they differ.
+from `signoff run signoff/bogda_pss.toml --record` on the top of run top-reroute-4
+(commit 4a7ed96, on the lane of run lane-touch-5), and the own checks (`make
+own-checks`) ran on the final netlists and parasitics of the top-reroute-4 and
+lane-touch-5 sign-off runs. Figures of the earlier run of record top-touch-1
+(commit 431618b) are given where they differ.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -48,26 +47,26 @@ lane-touch-5 sign-off runs, with flat timing from the check of commit
 | Lane hold, slow and fast | slack at least 0 | +0.0324 ns | lane sign-off, lane-touch-5 | met |
 | Lane electrical and clock-pin slew | Liberty limits, 150 ps | worst SRAM output 55.44 fF (limit 64); clock pins 131.88 ps | lane sign-off, lane-touch-5 | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | lane sign-off, lane-touch-5 | met |
-| Insertion delay, both levels | at most 4.6 ns | 5.563 ns flat (u_select/_12144_/CLK); top-eco-5 6.062 ns | checks/flat_timing.tcl on top-touch-1 | missed |
+| Insertion delay, both levels | at most 4.6 ns | 4.471 ns flat (u_window/_1990_/CLK); top-touch-1 5.563 ns | checks/flat_timing.tcl on top-reroute-4 | met |
 | Lane utilization | 52% after routing | 52.8% | checks/floorplan.tcl on lane-touch-5 | missed by 0.8 points |
 | Lane DRC, LVS, antenna | clean | clean | lane sign-off, lane-touch-5 | met |
 | Lane static IR drop | 1.0% | pass (pin-fed) | lane sign-off, lane-touch-5 | met |
 | Channels between lanes | at most 25 um | 20.16 um | top-place-2 | met at placement |
 | Strip aspect | 6:1 | 6.00:1 (6,486.72 x 1,081.08 um) | top-place-2 | met at placement |
-| Top setup, slow corner, 140 MHz | slack at least 0 | +0.005 ns; top-eco-5 -0.006 ns | top sign-off, top-touch-1 | met, thin margin |
-| Top hold, every mode, slow and fast | slack at least 0 | +0.033 ns | top sign-off, top-touch-1 | met |
-| Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 137.77 ps; port skew 0.370 ns; top-eco-5 2,801.5 ps and ring_clk skew 2.059 ns | top sign-off, top-touch-1 | met |
-| Top electrical limits | Liberty limits | pass; top-eco-5 slew 3.152 ns on one ring_clk net | top sign-off, top-touch-1 | met |
-| Top DRC, LVS, antenna, routing, equivalence, RTL comparison | clean | clean (DRC 3,214 s) | top sign-off, top-touch-1 | met |
-| Top static IR drop | 0.6% | VDD 0.41%, VSS 0.47%; top-eco-5 VDD 0.570%, VSS 0.471% | top sign-off, top-touch-1 | met |
-| Antenna ratios, strict deck over the top GDS | 200 without a diode | 200.58 on one net (u_ingress/net13306); top-eco-5 none over | checks/antenna_strict.sh on top-touch-1 | missed by 0.3% |
-| Flat timing, both levels | slack at least 0 | func setup -0.066 ns (slow), hold +0.024 ns (fast); top-eco-5 -0.467 and -0.087 ns | checks/flat_timing.tcl on top-touch-1 | missed |
-| Clock gating | at least 92% of flops | 93.6% | checks/gating.py on the final netlists of top-touch-1 | met |
-| Idle power | at most 15% of full load, no SRAM enabled | 4.6%, no SRAM enabled | checks/power.sh on the final netlists of top-touch-1, typical, with parasitics | met |
-| Partial load power | at most 65% of full load | 60.6% | checks/power.sh on the final netlists of top-touch-1 | met |
-| BIST on all nine macros | pass in final-netlist simulation | pass | checks/bist_flat.sh on top-touch-1 | met |
-| Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | checks/scan_shift.sh on top-touch-1 | met |
-| Four-state, control outputs known after reset | no unknown | scan_out unknown until loaded | checks/fourstate.sh on top-touch-1 | missed |
+| Top setup, slow corner, 140 MHz | slack at least 0 | +0.058 ns; top-touch-1 +0.005 ns | top sign-off, top-reroute-4 | met, thin margin |
+| Top hold, every mode, slow and fast | slack at least 0 | +0.028 ns; top-touch-1 +0.033 ns | top sign-off, top-reroute-4 | met |
+| Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 143.86 ps; port skew clk 0.369 ns, ring_clk 0.174 ns; top-touch-1 137.77 ps | top sign-off, top-reroute-4 | met |
+| Top electrical limits | Liberty limits | pass | top sign-off, top-reroute-4 | met |
+| Top DRC, LVS, antenna, routing, equivalence, RTL comparison | clean | clean (DRC 3,913 s) | top sign-off, top-reroute-4 | met |
+| Top static IR drop | 0.6% | VDD 0.41%, VSS 0.47% | top sign-off, top-reroute-4 | met |
+| Antenna ratios, strict deck over the top GDS | 200 without a diode | no marker; top-touch-1 200.58 on one net | checks/antenna_strict.sh on top-reroute-4 | met |
+| Flat timing, both levels | slack at least 0 | setup +0.020 ns (func, slow), hold +0.027 ns (fast); top-touch-1 setup -0.066 ns | checks/flat_timing.tcl on top-reroute-4 | met, thin margin |
+| Clock gating | at least 92% of flops | 93.6% | checks/gating.py on the final netlists of top-reroute-4 | met |
+| Idle power | at most 15% of full load, no SRAM enabled | 4.6%, no SRAM enabled | checks/power.sh on the final netlists of top-reroute-4, typical, with parasitics | met |
+| Partial load power | at most 65% of full load | 60.6% | checks/power.sh on the final netlists of top-reroute-4 | met |
+| BIST on all nine macros | pass in final-netlist simulation | pass | checks/bist_flat.sh on top-reroute-4 | met |
+| Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | checks/scan_shift.sh on top-reroute-4 | met |
+| Four-state, control outputs known after reset | no unknown | none unknown (scan_out held at 0 while test_mode is 0); top-touch-1 scan_out unknown | checks/fourstate.sh on top-reroute-4 | met |
 
 ## Build and test
 
@@ -105,60 +104,48 @@ content of its inputs changes.
 
 ## Status
 
-Figures here are from commits 431618b (the top's run of record top-touch-1,
-flow of commit 4e3ea2a), 1cef90b (the top's earlier sign-off run top-eco-5) and
-9b75a22 (the lane's run of record lane-touch-5); runs/runs.rst lists the runs
-with a record of each.
+Figures here are from commits 4a7ed96 (the top's run of record top-reroute-4)
+and 9b75a22 (the lane's run of record lane-touch-5); runs/runs.rst lists the
+runs with a record of each.
 
 Closed: specification, interface and review table; reference model and cases;
 RTL at full size, frozen at commit e9d211e; testbench passing every run at both
 levels, with coverage and mutants; both levels routed to GDS by `make`, with an
-ECO stage and a touch-up stage at each level. Both levels give SIGNOFF PASS.
-The lane's run lane-touch-5 passes 29 checks (runs/lane_touch.rst). The top's
-run top-touch-1 passes 30, among them DRC, LVS, equivalence, the RTL
-comparison, gate simulation, crossings, the electrical and clock limits (clock
-pins 137.77 ps at the typical corner, port skew 0.370 ns), IR drop (VDD 0.41%,
-VSS 0.47%), setup (+0.005 ns) and hold (+0.033 ns) in every mode at every
-corner (runs/top_eco_6.rst). The own checks on its final netlists pass the
-top's floorplan, clock gating (93.6%), idle and partial-load power (4.6% and
-60.6% of full load), the scan shift through all 16 chains and the flat BIST on
-all nine SRAMs.
+ECO stage and a touch-up stage at each level and a reroute stage at the top.
+Both levels give SIGNOFF PASS. The lane's run lane-touch-5 passes 29 checks
+(runs/lane_touch.rst). The top's run top-reroute-4 passes 30, among them DRC,
+LVS, equivalence, the RTL comparison, gate simulation, crossings, the
+electrical and clock limits, IR drop (VDD 0.41%, VSS 0.47%), setup (+0.058 ns)
+and hold (+0.028 ns) in every mode at every corner (runs/top_reroute.rst). The own
+checks on its final netlists pass flat timing over both levels in every mode
+at both corners (setup +0.020 ns, hold +0.027 ns, insertion delay 4.471 ns),
+the top's floorplan and scan chains, clock gating (93.6%), idle and
+partial-load power (4.6% and 60.6% of full load), the four-state simulation,
+the scan shift through all 16 chains, the flat BIST on all nine SRAMs and the
+strict antenna deck over the top GDS.
 
-One `make signoff` at commit 7e5db2f, on a clean checkout whose build folder
-kept every stage (all stage keys unchanged, so nothing was routed again), gave
-SIGNOFF PASS pss_lane (29 passed) and SIGNOFF PASS bogda_pss (31 passed, DRC
-3,065 s) and ran the own checks, of which 5 of 9 pass. A build from an empty
-build folder was not run in this pass.
+The top's reroute stage routes again, in a session of its own, every net that
+the ECO's incremental global route took over twice its pin span (22 nets, two
+of them clock nets of about 5 mm for 1 mm of pins), gates each scan_out with
+test_mode, and puts a diode on each gate pin above 95% of a cumulative antenna
+ratio. The touch-up after it shortens hold cells that the earlier clocks left
+on setup paths, gives sg13g2_buf_8 drivers to lane inputs that saw slow edges
+(the lane's views take ideal edges), and moves the latest top registers to
+earlier clock nets close by.
 
-The top's ECO now splits a slow clock driver where its loads lie apart and
-moves none to the centre of loads that are spread, buffers the lockup latches
-that drive the lanes' scan inputs, and gives the input ports 0.25 ns of hold
-slack at the top, since the port budgets count from the mean clock arrival,
-which in flat timing takes in the lanes' registers too. A touch-up stage after
-it removes chains of rebuffer cells that setup repair had strung on a side path.
-Flat timing now reads the cells' Liberty of the flow platform, which the flow
-and sign-off use; the kit's newer copy read a lane path 0.34 ns slower.
+Open, with its figure in signoff/pending:
 
-Open, each with its figure in signoff/pending:
+- Lane utilization 52.8% against 52% (checks/floorplan.tcl on lane-touch-5).
+  Meeting it takes a larger lane outline, about 1.5% more core area, and so a
+  new lane and top layout.
 
-- Flat timing: func setup -0.066 ns at the slow corner on a path from the top
-  into lane 0 (u_row_header/_2160_ to u_lane0/u_control/_374_), which the
-  lane's timing view hides, and -0.059 ns at res_data[18] against the mean
-  clock arrival over both levels. Hold is met in every mode.
-- Insertion delay 5.563 ns flat against 4.6 ns at `u_select/_12144_/CLK`. The
-  twin that the ECO's split gave its clock leaf hangs on a 0.66 pF wire, which
-  the ECO's incremental global route took round the lanes through the channels.
-- Four-state simulation of the final netlists: scan_out is unknown after reset
-  until the chain-end flops, which have no reset, are loaded.
-- Lane utilization 52.8% against 52%.
-- Strict antenna deck over the top GDS: one net at a ratio of 200.58 against
-  200, which the kit's deck and sign-off's antenna check pass.
-
-Known weaknesses: the setup margins are thin (lane 11.5 ps, top 5 ps); the
-ECO's incremental global route detours some long clock nets round the lanes
-(5.0 mm of wire for 1.4 mm of pins in one stopped run), which no stage guards
-against; the flat BIST does not detect two swapped SRAM data bits, which LVS and
-equivalence cover; the top ECO's routing runs in the ECO's own session and can
-spend twenty minutes or more in one single-threaded router iteration; the power
-and four-state checks read the kit's cell Liberty, a newer revision than the one
+Known weaknesses: the setup margins are thin (lane 11.5 ps, top 58 ps,
+flat 20 ps); the lane's timing views are scalar, written with ideal input edges,
+so the top sees neither the slew at a lane input nor its cost inside the lane,
+and only flat timing checks them; the ECO's incremental global route can detour
+long nets, and the reroute stage mends only nets over twice their pin span; the
+flat BIST does not detect two swapped SRAM data bits, which LVS and equivalence
+cover; the top ECO's routing runs in the ECO's own session and can spend twenty
+minutes or more in one single-threaded router iteration; the power and
+four-state checks read the kit's cell Liberty, a newer revision than the one
 that the flow and sign-off time with.
