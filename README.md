@@ -104,9 +104,9 @@ content of its inputs changes.
 
 ## Status
 
-Figures here are from commits 4a7ed96 (the top's run of record top-reroute-4)
-and 9b75a22 (the lane's run of record lane-touch-5); runs/runs.rst lists the
-runs with a record of each.
+Figures here are from commits 4a7ed96 (the top's run of record top-reroute-4),
+9b75a22 (the lane's run of record lane-touch-5) and 5eab0bc (one `make
+signoff`); runs/runs.rst lists the runs with a record of each.
 
 Closed: specification, interface and review table; reference model and cases;
 RTL at full size, frozen at commit e9d211e; testbench passing every run at both
@@ -132,6 +132,14 @@ ratio. The touch-up after it shortens hold cells that the earlier clocks left
 on setup paths, gives sg13g2_buf_8 drivers to lane inputs that saw slow edges
 (the lane's views take ideal edges), and moves the latest top registers to
 earlier clock nets close by.
+
+One `make signoff` at commit 5eab0bc, on a clean checkout whose build folder
+kept every stage (all 26 stage keys unchanged, so nothing was built again),
+gave SIGNOFF PASS pss_lane (29 passed) and SIGNOFF PASS bogda_pss (31 passed,
+DRC 3,571 s) and ran the own checks, of which 8 of 9 pass (the lane's utilization fails). A build of both levels from an empty
+build folder, with the stage inputs of commit 4a7ed96 at 8 threads, reproduced
+every database, netlist, DEF and timing view of both levels bit for bit, and
+its SPEF files differ only in their date line.
 
 Open, with its figure in signoff/pending:
 
