@@ -53,6 +53,11 @@ stream_stage = $(PYTHON_EXE) flow/stream.py --design $(1) --def build/$(1)/6_fin
 # the SRAM layouts hold empty placeholder cells
 SRAM_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# $(call antenna_stage,from stage,macro gds files,macro lef files,more environment): the strict antenna deck over
+# the stage's GDS and a diode or buffer at each flagged gate, as stage 6_antenna (flow/antenna.sh)
+ANTENNA_TCL := flow/antenna.sh flow/antenna.tcl flow/lib/antenna_markers.py flow/lib/touch.tcl flow/stream.py checks/antenna_strict.sh
+antenna_stage = env PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) SRAM_EMPTY='$(SRAM_EMPTY)' $(4) bash flow/antenna.sh $(1) --gds $(2) --lef $(3)
+
 .PHONY: synth floorplan global-place place cts route final views layout handoff
 synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
@@ -99,12 +104,13 @@ lane-final: lane-route
 	$(call stage,pss_lane,6_final,6_final.odb,build/pss_lane/5_route.odb $(LANE_COMMON) $(ROUTE_TCL) $(FINAL_TCL) constraints/pss_lane/func.sdc flow/pss_lane/eco.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/pss_lane/eco.tcl)
 	$(call stage,pss_lane,6_touch,6_touch.odb,build/pss_lane/6_final.odb $(LANE_COMMON) $(ROUTE_TCL) $(FINAL_TCL) flow/lib/touch.tcl constraints/pss_lane/func.sdc flow/pss_lane/touch.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/pss_lane/touch.tcl)
 	$(call stage,pss_lane,6_recover,6_recover.odb,build/pss_lane/6_touch.odb $(LANE_COMMON) $(ROUTE_TCL) $(FINAL_TCL) flow/lib/touch.tcl flow/lib/recover.tcl constraints/pss_lane/func.sdc flow/pss_lane/recover.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/pss_lane/recover.tcl)
-	$(call stage,pss_lane,6_report,6_final.def,build/pss_lane/6_recover.odb $(LANE_COMMON) $(FINAL_TCL) flow/final.tcl,env FINAL_STAGE=6_recover $(call openroad_stage,final))
-	$(call stage,pss_lane,6_timing,reports/timing_shift_fast.txt,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) $(LANE_SDC) flow/timing.tcl,env FINAL_STAGE=6_recover $(timing_stage))
+	$(call stage,pss_lane,6_antenna,6_antenna.odb,build/pss_lane/6_recover.odb $(LANE_COMMON) $(ROUTE_TCL) $(FINAL_TCL) $(ANTENNA_TCL),$(call antenna_stage,6_recover,$(KIT_DIR)/sg13g2_sram/gds/$(LANE_SRAM).gds,$(KIT_DIR)/sg13g2_sram/lef/$(LANE_SRAM).lef))
+	$(call stage,pss_lane,6_report,6_final.def,build/pss_lane/6_antenna.odb $(LANE_COMMON) $(FINAL_TCL) flow/final.tcl,env FINAL_STAGE=6_antenna $(call openroad_stage,final))
+	$(call stage,pss_lane,6_timing,reports/timing_shift_fast.txt,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) $(LANE_SDC) flow/timing.tcl,env FINAL_STAGE=6_antenna $(timing_stage))
 	$(call stage,pss_lane,6_gds,6_final.gds,build/pss_lane/6_final.def flow/stream.py,$(call stream_stage,pss_lane,$(KIT_DIR)/sg13g2_sram/gds/$(LANE_SRAM).gds,$(KIT_DIR)/sg13g2_sram/lef/$(LANE_SRAM).lef))
 
 lane-views: lane-final
-	$(call stage,pss_lane,views,views/pss_lane.lef,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) constraints/pss_lane/func.sdc flow/views.tcl flow/lib/view_tables.py,env FINAL_STAGE=6_recover $(views_stage))
+	$(call stage,pss_lane,views,views/pss_lane.lef,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) constraints/pss_lane/func.sdc flow/views.tcl flow/lib/view_tables.py,env FINAL_STAGE=6_antenna $(views_stage))
 
 # top level, on the lane's abstract and timing views
 TOP_COMMON := $(LIB_TCL) flow/bogda_pss/setup.tcl
@@ -140,7 +146,8 @@ top-final: top-route
 	$(call stage,bogda_pss,6_final,6_final.odb,build/bogda_pss/5_route.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) $(FINAL_TCL) constraints/bogda_pss/func.sdc flow/lib/touch.tcl flow/bogda_pss/clock_taps.tcl flow/bogda_pss/clock_split.tcl flow/bogda_pss/eco.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/eco.tcl)
 	$(call stage,bogda_pss,6_reroute,6_reroute.odb,build/bogda_pss/6_final.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) $(FINAL_TCL) flow/bogda_pss/reroute.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/reroute.tcl)
 	$(call stage,bogda_pss,6_touch,6_touch.odb,build/bogda_pss/6_reroute.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) $(FINAL_TCL) flow/lib/touch.tcl constraints/bogda_pss/func.sdc flow/bogda_pss/touch.tcl,$(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/bogda_pss/touch.tcl)
-	$(call stage,bogda_pss,6_report,6_final.def,build/bogda_pss/6_touch.odb $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) flow/final.tcl,env FINAL_STAGE=6_touch $(call openroad_stage,final))
-	$(call stage,bogda_pss,6_timing,reports/timing_shift_fast.txt,build/bogda_pss/6_final.def $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) $(TOP_SDC) flow/timing.tcl,env FINAL_STAGE=6_touch $(timing_stage))
+	$(call stage,bogda_pss,6_antenna,6_antenna.odb,build/bogda_pss/6_touch.odb $(LANE_VIEWS) $(TOP_COMMON) $(ROUTE_TCL) $(FINAL_TCL) $(ANTENNA_TCL) build/pss_lane/6_final.gds build/pss_lane/6_antenna.odb,$(call antenna_stage,6_touch,$(KIT_DIR)/sg13g2_sram/gds/$(TOP_SRAM).gds build/pss_lane/6_final.gds,$(KIT_DIR)/sg13g2_sram/lef/$(TOP_SRAM).lef build/pss_lane/views/pss_lane.lef,LANE_ODB=build/pss_lane/6_antenna.odb))
+	$(call stage,bogda_pss,6_report,6_final.def,build/bogda_pss/6_antenna.odb $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) flow/final.tcl,env FINAL_STAGE=6_antenna $(call openroad_stage,final))
+	$(call stage,bogda_pss,6_timing,reports/timing_shift_fast.txt,build/bogda_pss/6_final.def $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) $(TOP_SDC) flow/timing.tcl,env FINAL_STAGE=6_antenna $(timing_stage))
 	$(call stage,bogda_pss,6_gds,6_final.gds,build/bogda_pss/6_final.def build/pss_lane/6_final.gds flow/stream.py,$(call stream_stage,bogda_pss,$(KIT_DIR)/sg13g2_sram/gds/$(TOP_SRAM).gds build/pss_lane/6_final.gds,$(KIT_DIR)/sg13g2_sram/lef/$(TOP_SRAM).lef build/pss_lane/views/pss_lane.lef))
 include signoff.mk

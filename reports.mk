@@ -1,8 +1,8 @@
 # power and static IR reports that go with the hand-off views
 HANDOFF_SOURCE ?= build
 HANDOFF_OUT ?= build/handoff
-HANDOFF_LANE_STAGE ?= 6_recover
-HANDOFF_TOP_STAGE ?= 6_touch
+HANDOFF_LANE_STAGE ?= 6_antenna
+HANDOFF_TOP_STAGE ?= 6_antenna
 
 .PHONY: handoff-reports
 handoff-reports:

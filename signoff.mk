@@ -9,11 +9,13 @@ signoff:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory own-checks
 
+# SIGNOFF_FLAGS=--release applies the release bars, --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-lane:
-	signoff run signoff/pss_lane.toml -j $(NUM_THREADS)
+	signoff run signoff/pss_lane.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/bogda_pss.toml -j $(NUM_THREADS)
+	signoff run signoff/bogda_pss.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -24,10 +26,10 @@ own-checks:
 	test $$failed -eq 0
 
 check-floorplan-lane:
-	BLOCK=pss_lane ODB=build/pss_lane/6_recover.odb openroad -exit -no_init checks/floorplan.tcl
+	BLOCK=pss_lane ODB=build/pss_lane/6_antenna.odb openroad -exit -no_init checks/floorplan.tcl
 
 check-floorplan-top:
-	BLOCK=bogda_pss ODB=build/bogda_pss/6_touch.odb openroad -exit -no_init checks/floorplan.tcl
+	BLOCK=bogda_pss ODB=build/bogda_pss/6_antenna.odb openroad -exit -no_init checks/floorplan.tcl
 
 check-gating:
 	python3 checks/gating.py --lane build/signoff/pss_lane/layout/final.v --top build/signoff/bogda_pss/layout/final.v

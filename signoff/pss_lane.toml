@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/pss_lane/1_synth.v"
-odb = "build/pss_lane/6_recover.odb"
+odb = "build/pss_lane/6_antenna.odb"
 gds = "build/pss_lane/6_final.gds"
 
 # the bench's model wraps the kit's behavioural core with a read fault and an idle check
