@@ -7,11 +7,11 @@ source flow/lib/eco.tcl
 source flow/lib/touch.tcl
 set_thread_count $num_threads
 
-# The lane's timing views are written with ideal input edges and give scalar setup and hold constraints, so a slow
-# edge at a lane input costs time inside the lane that the top does not see. hdr_base[0] reached u_lane0 with
-# 1.69 ns of slew from a sg13g2_buf_2 on 0.48 pF, and its dlygate inside the lane then took 1.47 ns, so that flat
-# timing read -0.061 ns where the top read +0.49 ns (run top-reroute-1). Buffers that drive lane inputs with more
-# than limit ns of slew at the slow corner become sg13g2_buf_8.
+# A slow edge at a lane input costs time inside the lane: hdr_base[0] reached u_lane0 with 1.69 ns of slew from a
+# sg13g2_buf_2 on 0.48 pF, and its dlygate inside the lane then took 1.47 ns (run top-reroute-1, when the lane's
+# views were scalar and flat timing read -0.061 ns where the top read +0.49 ns). The views now carry tables over
+# input slew, and with them 71 lane inputs were still above 0.5 ns after the ECO (run top-closure-2). Buffers that
+# drive lane inputs with more than limit ns of slew at the slow corner become sg13g2_buf_8.
 proc sharpen_lane_inputs {limit} {
     set drivers {}
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name==pss_lane"] -filter "direction==input"] {
@@ -283,7 +283,8 @@ if {[catch {repair_timing -setup -setup_margin 0.12 -skip_last_gasp -repair_tns 
 if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
     puts "touch: hold repair stopped, $message"
 }
-# The router's antenna rounds in this session can end with a violation left (one in both tries of top-closure-2),
+# The router's antenna rounds in this session can end with a violation left (one in each of three tries of
+# top-closure-2),
 # as in the route stage (see detail_route.tcl). The pins still over the ratio then get diodes, placed and routed
 # without repair_antennas.
 if {[catch {route_edits $before $out/reports/touch_drc.rpt} message]} {
