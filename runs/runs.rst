@@ -56,11 +56,14 @@ lane-recover-1            n/a      recovery      -0.011    n/a       +0.03      
 lane-recover-2            7ff1a46  recovery      +0.044    0.00      +0.034     0         0    27,524          449,617
 top-closure-1 (stopped)   0d57068  touch-up      +0.10     0.00      +0.03      0         0    30,514          722,636
 top-closure-2             d871cf2  touch-up      +0.11     0.00      +0.03      0         0    30,514          722,636
+lane-antenna-1            973cebb  antenna       +0.044    0.00      +0.034     0         0    27,525          449,623
+top-antenna-trial         973cebb  antenna       n/a       n/a       n/a        0         0    n/a             n/a
+top-antenna-1             6635c0c  antenna       +0.10     0.00      +0.03      0         0    30,516          723,196
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
 top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst, top_eco_2.rst, lane_touch.rst, top_rebuild.rst,
-top_route_7.rst, top_eco_6.rst, top_reroute.rst, lane_recover.rst, top_closure.rst.
+top_route_7.rst, top_eco_6.rst, top_reroute.rst, lane_recover.rst, top_closure.rst, antenna.rst.
 
 lane-eco-5 and lane-eco-6 slack is sign-off's own (signoff run on each; lane-eco-6 is the run of
 record in runs/signoff.csv). top-route-1 slack is on global routes, before extraction; top-route-3 slack is
@@ -92,3 +95,8 @@ margin to that stage and was not kept.
 top-reroute-1 to -4 add the reroute stage after the ECO and extend the touch-up, each from the ECO database of
 top-eco-6, their slack the flow's own (runs/top_reroute.rst). top-reroute-1 and -2 were stopped before the end of
 their sign-off runs, top-reroute-3 failed sign-off's clock-pin slew, and top-reroute-4 is the top's run of record.
+lane-antenna-1 and top-antenna-1 add stage 6_antenna at both levels (runs/antenna.rst); their slack is sign-off's
+own (lane-antenna-1 +0.0444 ns, top-antenna-1 +0.1008 ns), and they are the runs of record. top-antenna-trial ran the
+top's stage in a scratch folder on the touch-up database of top-closure-2 (4 threads), and was not timed. top-antenna-1 was
+built again from synthesis on the lane's new views, and a fresh clone with an empty build folder rebuilt both
+runs' databases bit for bit.
