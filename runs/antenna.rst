@@ -83,3 +83,10 @@ Sign-off of top-antenna-1: ``--release`` SIGNOFF PASS, 31 passed (the release ru
 main rules, 503 s; the ``--record`` run adds the extra rules), setup +0.1008 ns, hold +0.0327 ns, clock-pin slew
 125.83 ps at typical, port skew clk 0.425 ns and ring_clk 0.255 ns at the slow corner, IR VDD 0.409% and VSS
 0.389%.
+
+Own checks on lane-antenna-1 and top-antenna-1 (``make own-checks``): 10 of 10 pass, the strict antenna deck with
+no marker on the top's GDS; flat timing setup +0.045 ns, hold +0.033 ns, insertion delay 4.499 ns.
+
+Clean checkout: a fresh clone with an empty build folder rebuilt both runs' databases bit for bit, and ``make
+signoff SIGNOFF_FLAGS=--release`` there gave SIGNOFF PASS at both levels and 10 of 10 own checks with the same
+figures (doc/release-1.0.rst, Reproduction).
