@@ -16,8 +16,7 @@ project's own checks pass on the same final netlists, 10 of 10 (runs
 lane-antenna-1 and top-antenna-1). In a fresh clone whose build folder started
 empty, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both levels
 and 10 of 10 own checks, with every figure and database equal to the runs of
-record. Release 1.0 is the commit named under Closed and open, and its note is
-doc/release-1.0.rst.
+record. Release 1.0 is commit 5d4ab1f, and its note is doc/release-1.0.rst.
 
 ![Routed top bogda_pss, 6,487 x 1,081 um, four lanes along the south edge under the band of top logic (run top-antenna-1)](doc/images/bogda_pss_layout_small.png)
 
@@ -143,7 +142,8 @@ Closed:
   checks passed), the hand-off (`make handoff` is part of it) and 10 of 10 own
   checks, every figure equal to the runs of record. The comparison is in
   doc/release-1.0.rst (Reproduction).
-- Release 1.0: this commit, tagged release-1.0 (doc/release-1.0.rst).
+- Release 1.0: commit 5d4ab1f, tagged release-1.0 (doc/release-1.0.rst). Later
+  commits change the README only.
 - CI (`.ci/run`, which calls `make ci`) passed 9 of 9 in a fresh clone of
   commit 19f5660 with an empty HOME.
 
