@@ -98,10 +98,10 @@ so a frame that ends inside a cell row, a short row 8m+7 and the columns beyond
 8 floor(W/8) produce none. With ``LANE_EN`` zero for the frame no word is produced
 at all.
 
-Each row takes ``D0``, ``DR``, ``DC``, ``B0`` and ``BR`` from the active
-configuration when its first pixel is accepted, and holds them for the row (see the
-specification, Configuration that applies). A copy close to that edge may apply to
-the row or not (see Requests that meet).
+Each row takes ``D0``, ``DC``, ``B0`` and ``BR`` from the active configuration
+when its first pixel is accepted, and ``DR`` as the specification's Configuration
+that applies gives it. It holds them for the row. A copy close to those times may
+apply to the row or not (see Requests that meet).
 
 Result port
 -----------
@@ -134,9 +134,9 @@ are unspecified, and the other cells of that cell row are exact.
 
 UPD is set when a copy into the active configuration happened after the frame's
 ``pix_sof`` was accepted and no later than the acceptance of the cell's last pixel.
-It is set on every later word of the frame too. Since the copy happens 2 to 6
-``clk`` cycles after the request edge (see Update handshake), a cell whose last
-pixel is accepted in that interval may carry either value of UPD.
+It is set on every later word of the frame too. Since the copy lands on the 2nd
+to 6th rising ``clk`` edge after the request edge (see Update handshake), a cell
+whose last pixel is accepted on one of those edges may carry either value of UPD.
 
 Handshake
 ~~~~~~~~~
@@ -149,7 +149,8 @@ may be high while ``res_valid`` is low, which has no effect, and ``res_data`` is
 not meaningful while ``res_valid`` is low.
 
 With ``res_ready`` held high, a cell's word is offered at most 24 cycles after
-the edge that accepted the cell's last pixel.
+the edge that accepted the cell's last pixel. The pipeline offers it from the
+19th edge after that edge, so the receiver can take it at the 20th.
 
 A word that arrives at a full FIFO is dropped. The drop sets ``OVERFLOW`` in the
 status and DROP in the next word written into the FIFO. Several drops in a row
@@ -228,14 +229,16 @@ An update is requested at the request edge, a rising ``ring_clk`` edge that
 samples ``ring_upd`` high after an edge that sampled it low. The request crosses
 to ``clk`` and its acknowledge crosses back, each through a two-flop synchronizer
 (four-phase handshake). The core copies chain bits 13 to 1,585 in one ``clk``
-cycle, 2 to 6 ``clk`` cycles after the request edge. With the core out of reset,
-the acknowledge reaches the ring side on the second edge after the request edge,
+cycle, on the 2nd to 6th rising ``clk`` edge after the request edge. With the
+core out of reset, the acknowledge reaches the ring side on the second edge after
+the request edge,
 the request is withdrawn on the third, and the handshake is complete after the
 fifth. ``UPD_PENDING`` is captured as 1 on the first to the fifth edge after the
 request edge and as 0 from the sixth. A request made while a handshake is in
 progress is held and served on the edge after that handshake completes, which
-then counts as its request edge. Further requests in that time merge with the
-held one.
+then counts as its request edge. A held request keeps ``UPD_PENDING`` at 1 until
+the sixth edge after the edge that serves it. Further requests in that time merge
+with the held one.
 
 The copy must see a stationary chain, so the host keeps to these rules:
 
@@ -256,10 +259,10 @@ BIST
 BIST starts on a copy with ``BIST_START`` set. It runs a March C- test on all nine
 SRAMs at once through their BIST ports and takes about 2,600 ``clk`` cycles (see
 the specification, BIST). From its start it clocks every lane whatever ``LANE_EN``
-says and drops every pixel sampled after the copy, and the open frame ends. It
-takes the SRAMs 40 cycles later, once the pipelines have drained, so every cell
-whose last pixel was accepted before the copy is completed and its word is sent.
-When BIST ends no frame is open, and pixels are accepted again from the first
+says and drops every pixel sampled on the copy's edge or later, and the open
+frame ends. It takes the SRAMs 40 cycles later, once the pipelines have drained,
+so every cell whose last pixel was accepted before the copy's edge is completed
+and its word is sent. When BIST ends no frame is open, and pixels are accepted again from the first
 ``pix_sof``.
 
 =========  ==========================  ============================================
@@ -310,10 +313,9 @@ the third edge or later, and the first word after the reset has SOF set. A BIST
 in progress is abandoned, with ``BIST_BUSY`` and ``BIST_DONE`` low, and must be
 started again.
 
-An update requested while ``rst_n`` is low, or on the last ``ring_clk`` edge
-before it falls, is copied after the reset ends. An update copied earlier is lost
-with the rest of the active configuration, so the host requests an update after
-every core reset. The chain still holds the image, which needs no reload.
+An update whose copy has not happened when ``rst_n`` falls is copied after the
+reset ends. An update copied earlier is lost with the rest of the active
+configuration, so the host requests an update after every core reset. The chain still holds the image, which needs no reload.
 
 Ring reset
 ~~~~~~~~~~
@@ -389,8 +391,11 @@ Requests that meet
      - a copy and the start of a row or frame
      - A copy that lands from 2 cycles before to 3 cycles after the edge that
        accepts a row's first pixel may or may not apply to that row, so the order
-       is free. The row's cells carry UPD whenever the copy lands after the edge
-       that accepted the frame's ``pix_sof``.
+       is free. A copy up to 30 cycles before the row's first pixel, or from 30
+       cycles before a pause stops the lanes' clocks until the row after that
+       pause, may leave the old ``DR`` in the row. The row's cells carry UPD
+       whenever the copy lands after the edge that accepted the frame's
+       ``pix_sof``.
    * - Ring chain
      - an update and shifting
      - Forbidden by the host rules. The copy takes an unspecified mix of bits.
@@ -460,15 +465,17 @@ clock:
 
 * ``hdr_valid`` comes once per row, after the cycle of the previous row's
   ``win_sol`` and at least 3 cycles before the ``win_valid`` with ``win_sol`` of
-  its own row. ``coef_*``, ``hdr_row`` and ``hdr_base`` are sampled with it.
+  its own row. ``coef_d0``, ``coef_dc``, ``hdr_row`` and ``hdr_base`` are
+  sampled with it, and ``coef_dr`` by the multiplier's runs.
 * ``win_*`` is sampled in every cycle with ``win_valid`` high. Two ``win_sol``
   are at least 16 cycles apart.
 * ``sum_valid`` is high for one cycle exactly 5 cycles (``LANE_LATENCY``) after
   the ``win_valid`` of the cell's last pixel, with ``sum_data`` and ``sum_clamp``.
 * The BIST inputs are registered once in the lane. A read's data is compared 3
   cycles (``BIST_LATENCY``) after the read command is at the lane port, and
-  ``bist_fail`` follows one cycle later. ``bist_en`` reaches the SRAM one cycle
-  after the lane port, and the top keeps the lane's functional accesses idle for
-  a cycle on either side of it.
+  ``bist_fail`` follows one cycle later. ``bist_fail`` is high from the third
+  rising edge after the edge that samples the read command. ``bist_en`` reaches
+  the SRAM one cycle after the lane port, and the top keeps the lane's functional
+  accesses idle for a cycle on either side of it.
 * Lane inputs have an input delay of 4.4 ns and lane outputs an output delay of
   4.4 ns, counted from the lane's mean clock arrival.

@@ -168,9 +168,9 @@ cycles after the last one. The ``DR`` of a row is the value sampled by the last
 run that ended before the row's header. That is the value that was active 12 to 30
 cycles before the row's first pixel, or, after a pause that stopped the lane's
 clock, the value that was active when the clock stopped. For row 0 the product is
-0 and needs no ``DR``. A copy within 30 cycles before a row start or before the
-lane's clock stops, or 3 cycles after a row start, may therefore mix old and new
-coefficients in that row.
+0 and needs no ``DR``. A copy within 30 cycles before a row start, within 30
+cycles before the lane's clock stops or while it is stopped, or 3 cycles after a
+row start, may therefore mix old and new coefficients in that row.
 Lane enables and row width are taken at the frame start, and a copy within 3
 cycles of a frame's ``pix_sof`` may mix them with the old window base, with UPD
 unspecified for that frame. An update therefore applies cleanly from the next row
@@ -249,7 +249,8 @@ Latency
 
 With ``res_ready`` held high, the result of a cell is offered at ``res_data`` at
 most 24 cycles after the edge that sampled the cell's last pixel. The pipeline
-below gives 20.
+below gives 20, counted to the edge at which the receiver can take the word, and
+the word is offered from the edge before.
 
 =====================================================  ======
 Stage                                                  Cycles
@@ -314,15 +315,13 @@ Update handshake
 A rising level of ``ring_upd`` (0 at one ``ring_clk`` edge and 1 at the next)
 requests an update. The request runs as a four-phase request and acknowledge
 handshake through two-flop synchronizers in each direction. The core copies the
-whole chain into its active registers in one ``clk`` cycle, between 2 and 6 ``clk``
-cycles after the request edge of ``ring_clk``. The acknowledge returns through the
-same kind of synchronizer, so with the core out of reset the handshake is complete
+whole chain into its active registers in one ``clk`` cycle, on the 2nd to 6th
+rising ``clk`` edge after the request edge of ``ring_clk``. The acknowledge returns
+through the same kind of synchronizer, so with the core out of reset the handshake is complete
 and ``UPD_PENDING`` is low again within 6 ``ring_clk`` cycles of the request edge.
-A request made while a handshake is still in progress is held and served after it,
-and its copy then follows the edge at which it is served. The host therefore makes
-a new request only when ``UPD_PENDING`` reads 0, or at least 6 ``ring_clk`` cycles
-after its previous request, so that every copy falls inside the time in which it
-keeps ``ring_en`` low.
+A request made while a handshake is still in progress is held and served on the
+edge after that handshake completes, and that edge counts as its request edge for
+the host rules below.
 
 The copy must see a stationary chain. The host keeps ``ring_en`` low from the edge
 that samples ``ring_upd`` high until 3 ``ring_clk`` edges after the later of that
@@ -436,8 +435,9 @@ register at each end. ``hdr_valid`` arrives at least 3 cycles before the
 ``win_valid`` with ``win_sol`` of the same row, at most once per row, after the
 previous row's ``win_sol``, and at least 16 cycles after the previous
 ``hdr_valid``. The
-lane samples ``coef_*`` with ``hdr_valid``. ``sum_valid`` follows the
-``win_valid`` of the cell's last pixel by exactly ``LANE_LATENCY`` cycles (5). The
+lane samples ``coef_d0``, ``coef_dc``, ``hdr_row`` and ``hdr_base`` with
+``hdr_valid``, and ``coef_dr`` by the multiplier's runs. ``sum_valid`` follows
+the ``win_valid`` of the cell's last pixel by exactly ``LANE_LATENCY`` cycles (5). The
 BIST inputs are registered once in the lane's collars; a read's data is compared
 ``BIST_LATENCY`` (3) cycles after the read command reaches the lane port.
 
