@@ -34,6 +34,7 @@
       "rtl/top/bogda_pss.sv",
       "rtl/top/pss_bist.sv",
       "rtl/top/pss_cell_tags.sv",
+      "rtl/top/pss_clear_sync.sv",
       "rtl/top/pss_clock_control.sv",
       "rtl/top/pss_delay_collar.sv",
       "rtl/top/pss_egress.sv",
@@ -63,7 +64,8 @@
       "+test=reset_sweep",
       "+test=backpressure",
       "+test=edges",
-      "+test=random"
+      "+test=random",
+      "+test=upd_window"
     ]
   },
   "spec": "doc/specification.rst",

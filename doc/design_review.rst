@@ -56,7 +56,7 @@ First review of the plan
      - Chain data bits have no reset. Four-phase handshake cleared by either reset
        without a spurious edge. A request during a core reset is copied after it.
        Core reset disables every lane.
-     - ``bench:reset_ring``, ``bench:reset_sweep``
+     - ``bench:reset_ring``, ``bench:reset_sweep``, sign-off ``crossings``
    * - 5
      - Window base 224 on columns 0 to 223 reads the previous row, or X after
        reset, with no flag. A line longer than the width, or a width above 1,280,
@@ -138,7 +138,7 @@ Second review of the plan
        frame, so later cell rows send false interior minima with no flag.
      - medium
      - UPD is set on every word of the frame whose cell completes after the copy.
-     - ``bench:ring``
+     - ``bench:ring``, ``bench:upd_window``
    * - 14
      - SADs 300, 100, 100 give an offset of +8/16, and 101, 100, 300 give -8/16:
        17 values for a 4-bit field.

@@ -48,9 +48,14 @@ reset_core    20,580    ``rst_n`` low for 4 cycles in the last row   words in fl
                         of a cell row, ``pix_sof`` on the first      first edge after the reset dropped, no word
                         edge after it, a frame with no update, an    until an update, an update requested during
                         update, a second reset during a request      the reset copied after it
-reset_ring    34,692    ``ring_rst_n`` for 2 ``ring_clk`` cycles in  words of the copy made before the ring reset,
+reset_ring    91,238    ``ring_rst_n`` for 2 ``ring_clk`` cycles in  words of the copy made before the ring reset,
                         mid-shift and in mid-handshake, a fresh      words after a fresh update, read-back of the
-                        load and update                              reloaded image and status
+                        load and update, then 105 entries with       reloaded image and status, a short frame
+                        ``ring_rst_n`` falling 1 ns after each       across each entry's ring reset sends the
+                        ``clk`` edge of an update handshake, 39 for  copied configuration whole or nothing and
+                        a lone request and 66 for a held one, each   no UPD, the frame after a fresh update is
+                        followed by two short frames around a fresh  exact
+                        update
 reset_sweep   48,645    60 entries: ``rst_n``, both resets, and      a short frame after each entry sends the
                         ``ring_rst_n`` alone at minimum length,      copied configuration whole or nothing, the
                         started from 1 ``clk`` cycle before to 25    frame after a fresh update is exact, the
@@ -73,9 +78,15 @@ edges         74,017    six frames: ``ROW_WIDTH`` 2,047 with         width satur
 random        26,987    two random configurations and scenes, gaps   bit-exact words of both frames
                         in ``pix_valid`` with junk data, blanking,
                         short stalls of ``res_ready``
+upd_window    12,899    nine frames of W = 16 and 8 rows, each with  UPD of cell (0, 0) 0 before the copy window
+                        an update of the same image requested while  and 1 after it, masked inside it, UPD of
+                        row 7 waits after its 7th pixel, and the     cell (0, 1) set, every word bit-exact
+                        8th pixel accepted on the edge before the
+                        request edge or on the 1st to 8th ``clk``
+                        edge after it
 ============  ========  ===========================================  ==============================================
 
-All runs together take 436,391 ``clk`` cycles. Every run also checks the lane SRAMs
+All runs together take 505,836 ``clk`` cycles. Every run also checks the lane SRAMs
 in the cycles that its case marks idle (see Lane SRAM model).
 
 Case files
@@ -109,12 +120,14 @@ Ring actions are timed from the first ``ring_clk`` rising edge after ``clk`` edg
 Action   Name         Effect
 =======  ===========  ====================================================================
 1        LOAD         ``ring_en`` high for exactly 1,586 edges while the image is shifted in
-2        UPDATE       ``ring_upd`` high from just after that edge for 2 ``ring_clk`` cycles,
-                      so the next edge is the request edge
+2        UPDATE       ``ring_upd`` high from just after that edge for ``image`` ``ring_clk``
+                      cycles (1 or 2), so the next edge is the request edge
 3        READ         status captured with ``ring_en`` low, then 1,586 bits shifted out
                       while image ``image`` is shifted in, status bits 12:0 checked under
                       the mask and bits 13 to 1,585 against the image loaded before
-4        RING_RESET   ``ring_rst_n`` low from the next falling edge for ``image`` cycles
+4        RING_RESET   ``ring_rst_n`` low from the next falling edge for ``image`` cycles, or
+                      from 1 ns after ``clk`` edge ``cycle`` when bit 0 of the status value
+                      is set, in which case it still rises at the same falling edge
 =======  ===========  ====================================================================
 
 A received word matches an expected one when (received & mask) equals (word &
@@ -156,8 +169,8 @@ reset. From a random start, a lane whose reset synchronizer powers up low sees n
 reset edge in simulation and keeps its power-up command registers until its
 clock runs. A lane that no pixel or BIST clocks in a run (lanes 2 and 3 in
 partial, every lane in idle) is therefore checked in that run for clock edges
-only. Ten runs hold idle cycles after pixel traffic, from one stretch in
-workload, partial and backpressure to 120 in reset_sweep.
+only. Eleven runs hold idle cycles after pixel traffic, from one stretch in
+workload, partial, backpressure and upd_window to 212 in reset_ring.
 
 While bit 26 is set, every read of word 0x5A returns bit 37 inverted, at the
 functional and at the BIST port. The bist run sets it over its first BIST alone,
@@ -179,12 +192,13 @@ Uncertain timing in the model
 Where the specification allows a range of timings, the model works out every
 timing in the range and expects only what they share.
 
-* An update's copy lands on one ``clk`` edge from the first after the request
-  edge to seven later. The generator keeps that window away from every
-  ``pix_sof``, from 2 edges before to 5 after, and from every later row start,
-  from 32 edges before (``DR`` is taken during the previous row) to 5 after, so
-  each row's coefficients are certain. UPD is masked on a cell whose last pixel
-  falls inside the window.
+* An update's copy lands on one ``clk`` edge from the second to the sixth after
+  the request edge, or after the serving edge of a held request. The generator
+  keeps that window away from every ``pix_sof``, from 2 edges before to 5 after,
+  and from every later row start, from 32 edges before (``DR`` is taken during
+  the previous row) to 5 after, so each row's coefficients are certain. UPD is
+  masked on a cell whose last pixel is accepted inside the window and is exact on
+  every other cell.
 * The output FIFO is modelled for every latency from 4 to 24 cycles. A word
   dropped or lost in any of them is optional (in backpressure it is left to the
   drop rule instead), DROP is masked unless all latencies agree, and a word that
@@ -198,6 +212,11 @@ timing in the range and expects only what they share.
   window, and entries with both resets, expect the copied words as optional. The
   active configuration is zeroed by a core reset before each entry, so a lost
   copy sends no word at all.
+* In the ring reset entries of reset_ring, a copy whose window ends before
+  ``ring_rst_n`` falls is certain. Any other copy may be made or lost, so the words
+  of the frame after it are optional. In a held entry the first copy is lost to a
+  core reset that ends before its request is withdrawn, so that only the held
+  request can enable the lanes.
 
 Review coverage
 ---------------
@@ -216,7 +235,7 @@ Review row                                      Runs
 5 (base 224, long lines, width above 1,280)     edges
 7 (offset past 31.0)                            edges
 12 (pending update and a moving chain)          reset_sweep, reset_core
-13 (UPD on every later word)                    ring
+13 (UPD on every later word)                    ring, upd_window
 14 (fractions +8 and -8)                        edges
 15 (DROP on the next word written)              backpressure, ring
 16 (complete cells only, partials cleared)      edges
@@ -230,7 +249,8 @@ model/test_model.py checks the model against cases worked by hand: the fractions
 both ends of the range, a neighbour in a disabled lane, the SAD bound of 65,472,
 the window base clamp, the window fill at row start, offset clamps at both ends,
 the ring image round trip, floor(W/8) words for widths 8k+1 and 8k+7, width
-saturation, SHORT with the unreached cells masked, a frame with no lane, the full
+saturation, SHORT with the unreached cells masked, a frame with no lane, UPD exact
+on either side of the copy window and masked for a copy that may be lost, the full
 FIFO with DROP on the next word, and the words lost in a core reset.
 
 Mutants
@@ -390,9 +410,8 @@ Limits
 No run reaches row 2,048, so the rule that drops rows past 2,047 is not checked.
 A ``pix_sof`` on the third edge after a core reset is not checked, because only a
 pending update could make that frame send words, and its copy may land on that
-edge. Ring reset entries cannot drop a copy, since under the host rules
-``ring_upd`` is still high until after the copy, so the only uncertain copies are
-those of entries with a core reset. Back-to-back update requests, a copy with
+edge. A two-state simulation gives one outcome for each ring reset that meets a
+copy, so a copy split by the ring reset cannot be seen in the bench. A copy with
 ``BIST_START`` while BIST runs and a drop in the cycle of an ``OVF_CLR`` copy are
 not exercised. The read fault hits all eight lane SRAMs at once, so the order of
 the ``BIST_FAIL`` bits is not checked, and the delay-line SRAM never fails its

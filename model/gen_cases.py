@@ -6,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pss_model as model
-from pss_model import Config, Copy, Core
+from pss_model import Config, Copy, Core, field_mask
 
 CASES = "tests/cases"
 MAX_CYCLES = 200000
@@ -22,6 +22,10 @@ LOAD, UPDATE, READ, RING_RESET = 1, 2, 3, 4
 
 # a lane's clock stops within 7 cycles of flight to the lane and 32 of hold after its last pixel
 IDLE_AFTER_PIXEL = 48
+
+# the copy lands on the 2nd to 6th clk edge after the request edge, counted from the first
+COPY_FIRST = 1
+COPY_LAST = 5
 
 
 def clk_time(k):
@@ -141,7 +145,7 @@ class Run:
             self.stim["sof"][first:last] = self.rng.random(count) < 0.05
             self.stim["sol"][first:last] = self.rng.random(count) < 0.05
 
-    def row(self, left, right, sof=False, sol=True, gap=0.0, junk=False, spacing=1):
+    def row(self, left, right, sof=False, sol=True, gap=0.0, junk=False, spacing=1, pause_at=None, pause=0):
         if self.now - self.last_row < 16:
             self.now = self.last_row + 16
         start = self.now
@@ -153,6 +157,8 @@ class Run:
                 self.now += 1
             if c > 0:
                 self.now += spacing - 1
+            if c == pause_at:
+                self.now += pause
             k = self.now
             self.stim["valid"][k] = 1
             self.stim["left"][k] = l
@@ -202,24 +208,26 @@ class Run:
     def read(self, config, at, status_check=True):
         return self.load(config, at, read=True, status_check=status_check)
 
-    def update(self, at, outcome="copy", delay=1):
+    def update(self, at, outcome="copy", delay=1, pulse=2):
         j0 = rise_after(clk_time(at))
         assert j0 >= self.update_free
         request = j0 + delay
         assert request > self.shift_free, f"{self.name}: update at {at} while shifting"
-        self.events.append([at, UPDATE, 0, 0, 0])
-        self.updates.append(dict(request=request, outcome=outcome, config=self.chain, at=at))
-        self.update_free = j0 + 3
+        self.events.append([at, UPDATE, pulse, 0, 0])
+        self.updates.append(dict(request=request, outcome=outcome, config=self.chain, at=at, pulse=pulse))
+        self.update_free = j0 + pulse + 1
         return clk_after(ring_rise(request))
 
-    def ring_reset(self, at, length=model.RING_RESET_CYCLES_MIN):
-        m0 = fall_after(clk_time(at))
+    def ring_reset(self, at, length=model.RING_RESET_CYCLES_MIN, early=False):
+        # early: ring_rst_n falls 1 ns after clk edge at, not at the next ring_clk falling edge
+        fall = clk_time(at) + STIM_LAG if early else ring_fall(fall_after(clk_time(at)))
+        m0 = fall_after(fall - 1)
         assert m0 >= self.ring_reset_free
-        self.events.append([at, RING_RESET, length, 0, 0])
-        self.ring_resets.append((m0, length))
+        self.events.append([at, RING_RESET, length, int(early), 0])
+        self.ring_resets.append((m0, length, fall))
         self.ring_reset_free = m0 + length + 1
         for first, last in self.shifts:
-            if first <= m0 + length + 2 and m0 + 1 <= last:
+            if first <= m0 + length + 2 and m0 <= last:
                 self.chain = None
         return clk_after(ring_fall(m0 + length)) + 1
 
@@ -229,7 +237,7 @@ class Run:
         # ring edges of each host rule window, counted as the bench counts them
         windows = []
         for update in self.updates:
-            request = update["request"]
+            request = update["served"]
             left, j, previous = 4, request, None
             while True:
                 level = self.stim["rst_n"][stim_index(ring_rise(j) - 1000)]
@@ -248,25 +256,37 @@ class Run:
             windows.append((request, j))
         return windows
 
+    def serve(self):
+        # a request made while a handshake is in progress is served on the edge after it completes
+        served = None
+        for update in self.updates:
+            if served is not None and update["request"] <= served + 4:
+                served += 6
+            else:
+                served = update["request"]
+            update["served"] = served
+
     def copies(self):
         copies, pending = [], []
+        self.serve()
         windows = self.hold_windows()
-        for (_, hold_end), (request, _) in zip(windows, windows[1:]):
-            assert request > hold_end + 6, f"{self.name}: update at ring edge {request} meets a handshake"
+        for (_, hold_end), (served, _), update in zip(windows, windows[1:], self.updates[1:]):
+            assert served > hold_end + 6 or update["request"] < served, \
+                f"{self.name}: update at ring edge {served} meets a handshake"
         for update, (request, hold_end) in zip(self.updates, windows):
             first = clk_after(ring_rise(request))
             outcome = update["outcome"]
             config = update["config"]
             assert config is not None, f"{self.name}: update of a disturbed chain"
-            pending.append((first - 2, clk_after(ring_rise(hold_end + 6)) + 10))
+            pending.append((clk_after(ring_rise(update["request"])) - 2, clk_after(ring_rise(hold_end + 6)) + 10))
             if outcome == "copy":
                 assert all(self.stim["rst_n"][first - 30: first + 30]), f"{self.name}: reset near update"
-                for m0, length in self.ring_resets:
+                for m0, length, _ in self.ring_resets:
                     assert not (m0 - 1 <= request + 4 and request - 2 <= m0 + length + 2), \
                         f"{self.name}: ring reset near update"
-                copies.append(Copy(config, first, first + 7))
+                copies.append(Copy(config, first + COPY_FIRST, first + COPY_LAST))
             elif outcome == "maybe":
-                copies.append(Copy(config, first, first + 7, maybe=True))
+                copies.append(Copy(config, first + COPY_FIRST, first + COPY_LAST, maybe=True))
             elif outcome in ("after_reset", "maybe_after_reset"):
                 end = first
                 while self.stim["rst_n"][end]:
@@ -275,7 +295,7 @@ class Run:
                     end += 1
                 copies.append(Copy(config, end + 1, end + 15, maybe=(outcome == "maybe_after_reset")))
             elif outcome == "copy_ring":
-                copies.append(Copy(config, first, first + 7))
+                copies.append(Copy(config, first + COPY_FIRST, first + COPY_LAST))
             else:
                 # a copy made before a core reset is lost with the active configuration
                 assert outcome in ("none", "copy_then_reset")
@@ -300,8 +320,8 @@ class Run:
         # ring_upd must be low while ring_rst_n is low
         for update in self.updates:
             j0 = rise_after(clk_time(update["at"]))
-            for m0, reset_length in self.ring_resets:
-                assert not (ring_fall(m0) < ring_fall(j0 + 2) and ring_fall(j0) < ring_fall(m0 + reset_length)), \
+            for m0, reset_length, fall in self.ring_resets:
+                assert not (fall < ring_fall(j0 + update["pulse"]) and ring_fall(j0) < ring_fall(m0 + reset_length)), \
                     f"{self.name}: ring reset at ring edge {m0} while ring_upd is high"
 
         for first, last in self.shifts:
@@ -309,7 +329,7 @@ class Run:
                 assert not (first <= hold_end and request <= last), \
                     f"{self.name}: shift over ring edges {first}..{last} breaks the host rule"
         last_shift = max([last for _, last in self.shifts], default=0)
-        last_ring = max(last_shift + 2, max([m0 + length + 1 for m0, length in self.ring_resets], default=0),
+        last_ring = max(last_shift + 2, max([m0 + length + 1 for m0, length, _ in self.ring_resets], default=0),
                         self.update_free + 1)
         length = max(self.now + tail, clk_after(ring_rise(last_ring)) + 10)
         self.length = length
@@ -583,10 +603,61 @@ def reset_ring():
     run.now = copied + 40
     run.frame(left, right)
     run.idle(60)
-    run.read(config, run.now)
+
+    # ring resets in every clk cycle of a handshake, alone and held behind another
+    scenes = [plane_scene(run.rng, 8, 16, 20.0, 0.0, 0.0) for _ in range(2)]
+    short = plane_config(20.0, 0.0, 0.0, 0.5, 15.5, 10.0, 16, 0xF)
+    ready = run.read(short, run.now)
+    run.now = ready + 20
+    outcomes = []
+
+    def entry(held, step):
+        # zero the active configuration, so that a lost copy sends nothing
+        release = run.core_reset(run.now)
+        at = release + 6
+        request = rise_after(clk_time(at)) + 1
+        served = request
+        if held:
+            # the first copy is lost to a core reset that ends before its request is withdrawn
+            run.update(at, outcome="copy_then_reset", pulse=1)
+            run.core_reset(clk_after(ring_rise(request)) + COPY_LAST + 2)
+            at = clk_after(ring_rise(request))
+            served = request + 6
+            request += 2
+
+        # ring_upd is low again from the falling edge after the request edge
+        start = clk_after(ring_fall(request)) + step
+        end = clk_after(ring_rise(served)) + COPY_LAST
+        outcome = "copy_ring" if start >= end else "maybe"
+        run.update(at, outcome=outcome, pulse=1)
+        released = run.ring_reset(start, early=True)
+        outcomes.append(outcome)
+
+        # the frame runs across the ring reset and must carry no UPD, its second row takes DR
+        # 32 cycles ahead
+        run.now = end + 20
+        run.frame(*scenes[0])
+        run.idle(30)
+        run.now = max(run.now, released + 10)
+        copied = run.update(run.now)
+        run.now = copied + 30
+        run.frame(*scenes[1])
+        run.idle(30)
+
+        # UPD_PENDING is captured as 0 from the sixth edge after the serving edge
+        return start < clk_after(ring_rise(served + 6)) - 1
+
+    for held in (False, True):
+        step = 0
+        while entry(held, step):
+            step += 1
+    run.read(short, run.now + 10)
     run.finish()
     run.meta[1:5] = [32, 0, 0, 0]
-    assert [w.optional for w in run.words] == [False] * 16
+    assert [w.optional for w in run.words[:16]] == [False] * 16
+    copied = sum(outcome == "copy_ring" for outcome in outcomes)
+    assert len(run.words) >= 16 + 2 * len(outcomes) + 2 * copied
+    assert not any(w.fields["upd"] for w in run.words[16:])
     return run
 
 
@@ -621,11 +692,11 @@ def reset_sweep():
             fall = clk_time(cut - 1) + STIM_LAG
             rst_release = run.core_reset(cut)
             settle = max(settle, rst_release + 40)
-            # the copy lands on one of the edges first to first + 7
+            # the copy lands on one of the edges first + 1 to first + 5
             if kind == "core":
-                if fall < clk_time(first):
+                if fall < clk_time(first + COPY_FIRST):
                     outcome = "after_reset"
-                elif fall > clk_time(first + 7):
+                elif fall > clk_time(first + COPY_LAST):
                     outcome = "copy_then_reset"
                 else:
                     outcome = "maybe_after_reset"
@@ -633,7 +704,7 @@ def reset_sweep():
                 # ring_rst_n falls with rst_n, or after ring_upd is low again
                 released = run.ring_reset(max(cut - 1, clk_after(ring_fall(request))))
                 settle = max(settle, released + 30)
-                if fall > clk_time(first + 7):
+                if fall > clk_time(first + COPY_LAST):
                     outcome = "copy_then_reset"
                 else:
                     outcome = "maybe_after_reset"
@@ -913,8 +984,41 @@ def random_run():
     return run
 
 
+def upd_window():
+    run = Run("upd_window", 12)
+    config = plane_config(20.0, 0.0, 0.0, 0.5, 15.5, 10.0, 16, 0xF)
+    ready = run.load(config, 50)
+    copied = run.update(ready + 10)
+    run.now = copied + 40
+    left, right = plane_scene(run.rng, 8, 16, 20.0, 0.0, 0.0)
+
+    # the last pixel of cell (0, 0) on the n-th clk edge after the request edge of an update that
+    # copies the same image, from two edges before the copy window to two after it
+    offsets = range(COPY_FIRST - 1, COPY_LAST + 4)
+    for n in offsets:
+        at = run.now + 100
+        while clk_after(ring_rise(rise_after(clk_time(at)) + 1)) - 124 < run.now:
+            at += 1
+        first = clk_after(ring_rise(rise_after(clk_time(at)) + 1))
+        run.now = first - 124
+        for r in range(7):
+            run.row(left[r], right[r], sof=(r == 0))
+        run.row(left[7], right[7], pause_at=7, pause=first - 1 + n - (run.now + 7))
+        run.update(at)
+        run.idle(40)
+    run.finish()
+    run.meta[1:5] = [32, 0, 0, 0]
+
+    upd = field_mask("upd")
+    assert not any(w.optional for w in run.words)
+    assert [(w.fields["upd"], bool(w.mask & upd)) for w in run.words if w.fields["ccol"] == 0] == \
+        [(0, True)] * 2 + [(0, False)] * 5 + [(1, True)] * 2
+    assert all(w.fields["upd"] and w.mask & upd for w in run.words if w.fields["ccol"] == 1)
+    return run
+
+
 RUNS = [workload, idle, partial, bist, ring, reset_core, reset_ring, reset_sweep, backpressure,
-        edges, random_run]
+        edges, random_run, upd_window]
 
 
 def main():

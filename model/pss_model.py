@@ -215,7 +215,7 @@ class Ambiguous(Exception):
 
 @dataclass
 class Copy:
-    # the copy lands on one clk edge from first to last
+    # the copy lands on one clk edge from first to last, or on none if maybe
     config: Config
     first: int
     last: int
@@ -299,7 +299,10 @@ class Core:
                 config, tainted = ZERO_CONFIG, False
                 continue
             if copy.maybe and config.lane_en:
-                raise Ambiguous("an uncertain copy over a configuration with lanes enabled")
+                # a copy that may be lost is only certain in effect when it changes nothing
+                if copy.config != config:
+                    raise Ambiguous("an uncertain copy over a configuration with lanes enabled")
+                continue
             config, tainted = copy.config, copy.maybe
         return config, tainted
 
@@ -393,13 +396,15 @@ class Core:
         if not reached:
             mask &= ~field_mask("pos", "minsad", "curv", "end", "clamp")
 
-        # UPD: a copy after the accepted pix_sof and no later than the last pixel
+        # UPD: a copy after the accepted pix_sof and no later than the last pixel, either value for a
+        # cell that completes inside the copy window
         certain, unsure = False, False
         for copy in self.copies:
-            values = {frame.start < edge <= cell.last_pixel for edge in range(copy.first - 1, copy.last + 2)}
-            if values == {True}:
+            window = range(copy.first, copy.last + 1)
+            values = {frame.start < edge <= cell.last_pixel for edge in window}
+            if values == {True} and cell.last_pixel not in window and not copy.maybe:
                 certain = True
-            elif len(values) == 2:
+            elif True in values:
                 unsure = True
         if certain:
             fields["upd"] = 1

@@ -169,6 +169,32 @@ def test_frame_needs_lanes():
     assert run(frame_stim(32, 8), flat_config(32, lanes=0)) == []
 
 
+# UPD against the copy window
+
+# row 7 of a 16-pixel frame starts at START + 112, cell (0, 1) completes 15 cycles later
+LAST_PIXEL = START + 7 * 16 + 15
+
+
+def upd_of_second_cell(first, maybe=False):
+    config = flat_config(16)
+    core = Core(frame_stim(16, 8), [Copy(config, 5, 6), Copy(config, first, first + 4, maybe=maybe)])
+    word = core.expected()[1]
+    assert word.last_pixel == LAST_PIXEL
+    return word.fields["upd"], bool(word.mask & model.field_mask("upd"))
+
+
+@pytest.mark.parametrize("first, upd", [(LAST_PIXEL - 7, (1, True)), (LAST_PIXEL - 5, (1, True)),
+                                        (LAST_PIXEL - 4, (0, False)), (LAST_PIXEL, (0, False)),
+                                        (LAST_PIXEL + 1, (0, True)), (LAST_PIXEL + 3, (0, True))])
+def test_upd_exact_outside_copy_window(first, upd):
+    assert upd_of_second_cell(first) == upd
+
+
+def test_upd_of_a_copy_that_may_be_lost():
+    assert upd_of_second_cell(LAST_PIXEL - 6, maybe=True) == (0, False)
+    assert upd_of_second_cell(LAST_PIXEL + 1, maybe=True) == (0, True)
+
+
 # output FIFO
 
 def test_full_fifo_drops_and_flags_next_word():

@@ -67,7 +67,8 @@ reason = "a lockup latch between the top's segment and the lane's chain on each 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.req", "u_ring.ack"]
-reason = "four-phase update handshake, a two-flop synchronizer each way"
+gated_by = ["u_ring.u_ring_clear_sync.stable"]
+reason = "four-phase update handshake, a two-flop synchronizer each way; the ring reset's own synchronizer clears the clk side on a clk edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -86,10 +87,11 @@ from = ["rst_n"]
 reason = "core reset into the reset synchronizers of the core and of each lane"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
 from = ["u_clock_control.u_ring_reset.stable"]
-reason = "the synchronized ring reset clears the clk side of the handshake, whose input is 0 at its release"
+to = ["u_ring.u_ring_clear_sync.meta"]
+reason = "the synchronized ring reset enters the clk domain only through this two-flop synchronizer, whose output clears the clk side of the handshake as a synchronous clear, so its assertion and its release both take effect on one clk edge and the copy strobe never changes between edges"
 
 # the chip's feed: five points per rail on TopMetal2 along the horizontal centerline, x = (2i + 1) W/10,
 # on each rail's strap nearest the centerline of the 6,486.72 x 1,081.08 um die

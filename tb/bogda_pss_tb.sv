@@ -320,18 +320,24 @@ module bogda_pss_tb;
     longint free_edge = 0;
     for (int e = 0; e < event_count; e++) begin
       longint j0;
+      int pulse;
       if (ring_events[e][47:40] != ACTION_UPDATE)
         continue;
       j0 = first_rise_after(clk_edge_ps(ring_events[e][79:48]));
+      pulse = ring_events[e][39:32];
+      if (pulse == 0) begin
+        fail($sformatf("case error: ring event %0d UPDATE has no pulse length", e));
+        pulse = 2;
+      end
       if (j0 < free_edge) begin
         fail($sformatf("case error: ring event %0d UPDATE overlaps the previous one", e));
         j0 = free_edge;
       end
       wait_until(ring_fall_ps(j0));
       ring_upd = 1'b1;
-      wait_until(ring_fall_ps(j0 + 2));
+      wait_until(ring_fall_ps(j0 + pulse));
       ring_upd = 1'b0;
-      free_edge = j0 + 3;
+      free_edge = j0 + pulse + 1;
     end
     update_done = 1'b1;
   endtask
@@ -340,16 +346,24 @@ module bogda_pss_tb;
     longint free_edge = 0;
     for (int e = 0; e < event_count; e++) begin
       longint m0;
+      longint fall;
       int length;
       if (ring_events[e][47:40] != ACTION_RING_RESET)
         continue;
-      m0 = first_fall_after(clk_edge_ps(ring_events[e][79:48]));
+
+      // early resets fall 1 ns after a clk edge, so that they can meet any cycle of a handshake
+      if (ring_events[e][16])
+        fall = clk_edge_ps(ring_events[e][79:48]) + 1000;
+      else
+        fall = ring_fall_ps(first_fall_after(clk_edge_ps(ring_events[e][79:48])));
+      m0 = first_fall_after(fall - 1);
       length = ring_events[e][39:32];
       if (m0 < free_edge) begin
         fail($sformatf("case error: ring event %0d RING_RESET overlaps the previous one", e));
         m0 = free_edge;
+        fall = ring_fall_ps(m0);
       end
-      wait_until(ring_fall_ps(m0));
+      wait_until(fall);
       ring_rst_n = 1'b0;
       wait_until(ring_fall_ps(m0 + length));
       ring_rst_n = 1'b1;

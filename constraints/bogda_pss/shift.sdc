@@ -51,8 +51,8 @@ set_input_delay {*}$ring -min 0.0 $ring_inputs
 set_output_delay {*}$ring -max 20.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
-# the two clocks come from separate tester channels, so the paths between them are bounded by one core period and
-# have no hold check
+# a capture cycle pulses clk or ring_clk, never both, so the paths between the two clocks are bounded by one core
+# period and have no hold check
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -94,6 +94,22 @@ module pss_ingress
     end
   end
 
+  // The frame state below is decided for the pixel in the flight register, two edges after the port register
+  // accepted it, so the copy strobe enters UPD through the same two registers: UPD counts a copy that lands no
+  // later than the edge that accepts the cell's last pixel.
+  logic copy_port;
+  logic copy_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_port <= 1'b0;
+      copy_flight <= 1'b0;
+    end else begin
+      copy_port <= copy;
+      copy_flight <= copy_port;
+    end
+  end
+
   // frame state
   logic                   frame_open;
   logic                   row_over;
@@ -127,7 +143,7 @@ module pss_ingress
     width_next = width;
     lane_en_next = lane_en;
     short_next = short_rows;
-    upd_next = frame_upd | copy;
+    upd_next = frame_upd | copy_flight;
     accept = 1'b0;
     new_row = 1'b0;
     column = count;
@@ -141,7 +157,7 @@ module pss_ingress
       width_next = width_config;
       lane_en_next = cfg_lane_en;
       short_next = 1'b0;
-      upd_next = copy;
+      upd_next = copy_flight;
       new_row = 1'b1;
       column = '0;
       accept = (width_config != '0);

@@ -140,20 +140,30 @@ module pss_ring
     end
   end
 
-  // core side of the four-phase handshake, cleared by the ring reset only
+  // The ring reset reaches the clk side only through its own synchronizer, as a synchronous clear that takes
+  // req_sync and ack on one edge. The copy strobe then changes only on clk edges, so a copy that meets a ring
+  // reset loads every active bit and both strobes or none of them, and the clear never pulses it.
+  logic ring_clear_n;
   logic req_sync;
   logic ack;
 
-  pss_sync u_req_sync (
+  pss_sync u_ring_clear_sync (
     .clk   (clk),
-    .rst_n (ring_rst_n),
-    .d     (req),
-    .q     (req_sync)
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_clear_n)
+  );
+
+  pss_clear_sync u_req_sync (
+    .clk     (clk),
+    .clear_n (ring_clear_n),
+    .d       (req),
+    .q       (req_sync)
   );
 
   // ack holds through a core reset, so a request copied before the reset is not copied again
-  always_ff @(posedge clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!ring_clear_n) begin
       ack <= 1'b0;
     end else if (rst_n) begin
       ack <= req_sync;
