@@ -56,11 +56,19 @@ reset_ring    91,238    ``ring_rst_n`` for 2 ``ring_clk`` cycles in  words of th
                         a lone request and 66 for a held one, each   no UPD, the frame after a fresh update is
                         followed by two short frames around a fresh  exact
                         update
-reset_sweep   48,645    60 entries: ``rst_n``, both resets, and      a short frame after each entry sends the
+reset_sweep   51,844    60 entries: ``rst_n``, both resets, and      a short frame after each entry sends the
                         ``ring_rst_n`` alone at minimum length,      copied configuration whole or nothing, the
-                        started from 1 ``clk`` cycle before to 25    frame after a fresh update is exact, the
-                        after an update request, each followed by    host rule holds, final status and read-back
-                        two short frames around a fresh update
+                        started from 1 ``clk`` cycle before to 25    frame after a fresh update is exact, the host
+                        after an update request, each followed by    rule holds, final status and read-back, and in
+                        two short frames around a fresh update,      the last 7 entries the update requested during
+                        then 7 entries in which ``rst_n`` falls      the core reset is copied within 14 cycles of
+                        after a copy while its handshake waits for   the rise of ``rst_n``, so the frame whose
+                        the withdrawal, ``ring_rst_n`` falls for 2   ``pix_sof`` is sampled on the 17th edge after
+                        ``ring_clk`` cycles inside the core reset,   the rise is exact
+                        an update is requested on the first edge
+                        that the ring reset lets through, and
+                        ``rst_n`` rises in each ``clk`` cycle of a
+                        ``ring_clk`` period
 backpressure  28,643    ``res_ready`` low over the last row of cell  8 words kept, the rest dropped, DROP on the
                         row 1, then high one cycle in 13 over the    next word written, ``res_data`` stable while
                         last row of cell row 2                       stalled, ``OVERFLOW`` in the status
@@ -86,7 +94,7 @@ upd_window    12,899    nine frames of W = 16 and 8 rows, each with  UPD of cell
                         edge after it
 ============  ========  ===========================================  ==============================================
 
-All runs together take 505,836 ``clk`` cycles. Every run also checks the lane SRAMs
+All runs together take 509,035 ``clk`` cycles. Every run also checks the lane SRAMs
 in the cycles that its case marks idle (see Lane SRAM model).
 
 Case files
@@ -193,7 +201,9 @@ Where the specification allows a range of timings, the model works out every
 timing in the range and expects only what they share.
 
 * An update's copy lands on one ``clk`` edge from the second to the sixth after
-  the request edge, or after the serving edge of a held request. The generator
+  the request edge, or after the serving edge of a held request. An update that
+  waits for the end of a core reset is copied on one edge from the second to the
+  14th after the rise of ``rst_n``. The generator
   keeps that window away from every ``pix_sof``, from 2 edges before to 5 after,
   and from every later row start, from 32 edges before (``DR`` is taken during
   the previous row) to 5 after, so each row's coefficients are certain. UPD is
@@ -209,9 +219,10 @@ timing in the range and expects only what they share.
   masked. BIST is taken to end 3,000 cycles after its copy.
 * In reset_sweep, a copy made before ``rst_n`` falls is lost and one whose window
   lies after the fall is made after the reset. Entries whose reset meets the copy
-  window, and entries with both resets, expect the copied words as optional. The
-  active configuration is zeroed by a core reset before each entry, so a lost
-  copy sends no word at all.
+  window, and the 27 entries with both resets, expect the copied words as
+  optional. In the last 7 entries the ring reset ends before the new request, so
+  that copy is certain and its words are exact. The active configuration is
+  zeroed by a core reset before each entry, so a lost copy sends no word at all.
 * In the ring reset entries of reset_ring, a copy whose window ends before
   ``ring_rst_n`` falls is certain. Any other copy may be made or lost, so the words
   of the frame after it are optional. In a held entry the first copy is lost to a
@@ -264,13 +275,14 @@ specification. A survivor is therefore answered with a run that catches it, or
 with an argument that it changes no output under any stimulus that the
 specification allows, or it is listed here as open.
 
-The table gives the survivors of the sign-off mutant runs of record, by their
-number in mutants.csv and with their verdict after the sixth frame of edges, the
-lane SRAM model and the read fault of the bist run were added. Lane 110 and top 9
-(``sram_men`` without reset) were set aside by sign-off, since they change only an
-SRAM pin while it is idle. With those tests, ``signoff run --only bench,mutants``
-drew the same mutants and caught 27 of 30 and 17 of 20 (16 before) at the lane
-level, and 28 of 30 (27 before) and 19 of 20 at the top.
+The table gives the survivors of the sign-off mutant runs, by their number in
+mutants.csv and with their verdict. Lane 110 and top 9 (``sram_men`` without
+reset) and top 19 (a window driver's load enable) were set aside by sign-off,
+since they change only an SRAM pin while it is idle or the order of unused loads.
+At the lane level ``signoff run --only bench,mutants`` caught 27 of 30 and 17 of
+20. At the top it caught 28 of 30 and 19 of 20 with the present cases
+(``make ci-top-function``). Its draw at the top follows the RTL, and the run
+before the last 7 entries of reset_sweep were added left top 91 alive.
 
 =====  ======  =========================================================  ====================
 Level  Number  Mutant                                                     Verdict
@@ -285,11 +297,10 @@ lane   97      BIST read enable of SRAM 1 stuck at 1                       equiv
 lane   100     functional access of SRAM 0 stuck at 1                      caught by idle check
 lane   105     ``index_start`` of hypothesis 6 loaded in every cycle but   equivalent
                the second header stage
-top    3       ``bist_clear`` decoded in the wrong BIST controller state   caught by bist
 top    6       capture stage ``valid1`` of lane 1 without reset            equivalent
 top    18      lane 0 clock held 34 cycles after the last pixel, not 32    open
-top    92      ``clamp_held`` of hypothesis 14 never loaded                caught by edges
-top    93      ``start_next`` of hypothesis 17 loaded in every cycle       equivalent in the top
+top    91      ``u_ring_clear_sync`` output stuck at 1                     caught by reset_sweep
+top    94      ``start_next`` of hypothesis 17 loaded in every cycle       equivalent in the top
 =====  ======  =========================================================  ====================
 
 Caught
@@ -303,16 +314,32 @@ fails (``4 lane SRAM events while every lane is idle`` in workload, one for SRAM
 of each lane) and idle passes, since no lane is clocked there. The sign-off
 mutant run recorded it as caught by reset_ring.
 
-BIST clear (top 3). The mutant inverts the match of the IDLE state in the logic
-of ``bist_clear``, so the IDLE branch, which raises it on a start, acts in the
-states after DRAIN instead. A start from IDLE no longer clears the collars' fail
+BIST clear. A mutant of an earlier draw inverts the match of the IDLE state in
+the logic of ``bist_clear``, so the IDLE branch, which raises it on a start, acts
+in the states after DRAIN instead. A start from IDLE no longer clears the collars' fail
 bits, and they stay set from one march to the next. The first march of the
 bist run fails under the read fault and the march in mid-frame, without it, must
 end with ``BIST_FAIL`` 0. With the mutant applied by hand, the last read-back of
 bist fails (``READ status 07f9, expected 0001 under mask 1fff``) and every other
 run passes.
 
-Held segment flag (top 92). The sixth frame of edges enables lane 1 alone, with
+Ring clear of the handshake (top 91). The mutant holds the output of
+``u_ring_clear_sync`` at 1, so a ring reset no longer clears ``req_sync`` and
+``ack`` on the ``clk`` side. While the core is out of reset this changes nothing,
+since ``req_sync`` follows the cleared request and ``ack`` follows ``req_sync``.
+The last 7 entries of reset_sweep let ``rst_n`` fall after a copy whose handshake
+still waits for the withdrawal, so ``ack`` holds its 1 through the core reset.
+A ring reset of minimum length follows inside the core reset, and a new update is
+requested on the first ``ring_clk`` edge that it lets through. With the mutant the
+ring side takes the held ``ack`` as the answer to the new request and withdraws
+it, and the update is never copied, where the specification has it copied within
+14 cycles of the rise of ``rst_n``. With the mutant applied by hand, the frame of
+each of the 7 entries sends no word and reset_sweep fails (``word 148 at cycle
+37938 is 8000001256800003, expect lines 160 to 161 never arrived``). Every other
+run passes.
+
+Held segment flag. A mutant of an earlier draw left ``clamp_held`` of
+hypothesis 14 never loaded. The sixth frame of edges enables lane 1 alone, with
 base 0 and every hypothesis at offset 0 except hypothesis 14 at 3.0. Hypothesis
 14 alone reads left of column 0, in columns 0 to 2 of every row, so the CLAMP of
 cell 0 rests on a flag that is raised in the first three pixels of a row segment
@@ -375,7 +402,7 @@ later, on the third edge after ``hdr_valid``. The lane reads it with the row's
 first pixel, whose ``win_sol`` comes at least 3 cycles after ``hdr_valid`` by the
 lane's port rule, so it reads the new index in both designs.
 
-Row start value (top 93). The mutant loads ``start_next`` of hypothesis 17 in
+Row start value (top 94). The mutant loads ``start_next`` of hypothesis 17 in
 every cycle, not once after the header. Its inputs are D0, the window base and the
 row index, which the lane holds from the header, and the serial product, which
 changes at the earliest 15 cycles after the header, when the next row's run ends.

@@ -270,8 +270,10 @@ class Run:
         copies, pending = [], []
         self.serve()
         windows = self.hold_windows()
-        for (_, hold_end), (served, _), update in zip(windows, windows[1:], self.updates[1:]):
-            assert served > hold_end + 6 or update["request"] < served, \
+        for (before, hold_end), (served, _), update in zip(windows, windows[1:], self.updates[1:]):
+            # a ring reset between two requests clears the handshake on both sides
+            cleared = any(before < m0 and m0 + length + 2 < update["request"] for m0, length, _ in self.ring_resets)
+            assert cleared or served > hold_end + 6 or update["request"] < served, \
                 f"{self.name}: update at ring edge {served} meets a handshake"
         for update, (request, hold_end) in zip(self.updates, windows):
             first = clk_after(ring_rise(request))
@@ -293,7 +295,8 @@ class Run:
                     end += 1
                 while not self.stim["rst_n"][end]:
                     end += 1
-                copies.append(Copy(config, end + 1, end + 15, maybe=(outcome == "maybe_after_reset")))
+                # within 14 cycles of the rise of rst_n, which is sampled high first at edge end
+                copies.append(Copy(config, end + 1, end + 13, maybe=(outcome == "maybe_after_reset")))
             elif outcome == "copy_ring":
                 copies.append(Copy(config, first + COPY_FIRST, first + COPY_LAST))
             else:
@@ -724,12 +727,54 @@ def reset_sweep():
         entry("both", offset)
     for offset in (-1, 2, 3, 4, 5, 6):
         entry("ring", offset)
+
+    def cleared_entry(phase):
+        release = run.core_reset(run.now)
+        at = release + 6
+        request = rise_after(clk_time(at)) + 1
+        first = clk_after(ring_rise(request))
+
+        # rst_n falls after the copy, while the handshake waits for its withdrawal, so the copy is lost
+        cut = first + COPY_LAST + 2
+        run.update(at, outcome="copy_then_reset", pulse=1)
+
+        # a ring reset at minimum length inside the core reset, then a new request on the first edge
+        # that it lets through, all while rst_n is low
+        run.ring_reset(cut)
+        m0, length, _ = run.ring_resets[-1]
+        at = clk_after(ring_rise(m0 + length + 1))
+        request = rise_after(clk_time(at)) + 1
+        run.update(at, outcome="after_reset", pulse=1)
+
+        # the copy lands within 14 cycles of the rise of rst_n, ahead of pix_sof
+        release = clk_after(ring_rise(request)) + 3 + phase
+        run.core_reset(cut, release - cut)
+        run.now = release + 16
+        run.last_row = -100
+        left, right = scenes[0]
+        run.row(left[0], right[0], sof=True)
+
+        # DR of row 1 is taken up to 32 cycles ahead, so row 1 starts after that of the latest copy
+        run.now = max(run.now, release + 13 + 33)
+        for r in range(1, len(left)):
+            run.row(left[r], right[r])
+        run.idle(30)
+        copied = run.update(run.now)
+        run.now = copied + 30
+        run.frame(*scenes[1])
+        run.idle(30)
+        expected.append("after_reset")
+
+    # one entry for each clk cycle of a ring_clk period at the rise of rst_n
+    for phase in range(7):
+        cleared_entry(phase)
     run.read(config, run.now + 10)
     run.finish()
     run.meta[1:5] = [32, 0, 0, 0]
     silent = sum(outcome in ("none", "copy_then_reset") for outcome in expected)
     assert len(run.words) == 4 * len(expected) - 2 * silent
     assert len({(w.fields["ccol"], w.fields["pos"], w.fields["minsad"]) for w in run.words}) == 4
+    assert not any(w.optional for w in run.words[-28:])
     return run
 
 
