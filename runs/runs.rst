@@ -59,11 +59,12 @@ top-closure-2             d871cf2  touch-up      +0.11     0.00      +0.03      
 lane-antenna-1            973cebb  antenna       +0.044    0.00      +0.034     0         0    27,525          449,623
 top-antenna-trial         973cebb  antenna       n/a       n/a       n/a        0         0    n/a             n/a
 top-antenna-1             6635c0c  antenna       +0.10     0.00      +0.03      0         0    30,516          723,196
+top-upd-1 (in progress)   7087ea9  reroute       0.00      0.00      +0.03      0         0    31,613          740,531
 ========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
 top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst, top_eco_2.rst, lane_touch.rst, top_rebuild.rst,
-top_route_7.rst, top_eco_6.rst, top_reroute.rst, lane_recover.rst, top_closure.rst, antenna.rst.
+top_route_7.rst, top_eco_6.rst, top_reroute.rst, lane_recover.rst, top_closure.rst, antenna.rst, top_upd.rst.
 
 lane-eco-5 and lane-eco-6 slack is sign-off's own (signoff run on each; lane-eco-6 is the run of
 record in runs/signoff.csv). top-route-1 slack is on global routes, before extraction; top-route-3 slack is
@@ -100,3 +101,5 @@ own (lane-antenna-1 +0.0444 ns, top-antenna-1 +0.1008 ns), and they are the runs
 top's stage in a scratch folder on the touch-up database of top-closure-2 (4 threads), and was not timed. top-antenna-1 was
 built again from synthesis on the lane's new views, and a fresh clone with an empty build folder rebuilt both
 runs' databases bit for bit.
+top-upd-1 is the top built from synthesis on the RTL of commit 7087ea9 (runs/top_upd.rst); its slack is the flow's
+own after the reroute stage, and its later stages and sign-off had not run when the row was written.

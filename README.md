@@ -10,13 +10,18 @@ at 140 MHz as a top level, `bogda_pss`, with four hardened instances of the lane
 partition `pss_lane` (8 hypotheses and two 256x64 SRAMs each) and a 256x16
 two-port SRAM delay line.
 
-The lane and the top each give SIGNOFF PASS, in recording runs and in release
-runs (`--release`), the top on the lane's routed database of record, and the
-project's own checks pass on the same final netlists, 10 of 10 (runs
-lane-antenna-1 and top-antenna-1). In a fresh clone whose build folder started
-empty, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both levels
-and 10 of 10 own checks, with every figure and database equal to the runs of
-record. Release 1.0 is commit 5d4ab1f, and its note is doc/release-1.0.rst.
+Two faults of the top's configuration update path were mended in the RTL at
+commit 7087ea9 (runs/top_upd.rst): UPD counted a copy that landed up to two
+edges after the acceptance of a cell's last pixel, and a ring reset could split
+a copy or pulse a second one. The lane's RTL did not change. The lane, built
+again from the same stage inputs, gives SIGNOFF PASS with the figures of its run
+of record, lane-antenna-1. The top of the present RTL is being laid out again
+(run top-upd-1) and is not signed off: the top figures in the table below are
+those of top-antenna-1, built from the RTL before commit 7087ea9.
+
+Release 1.0 is commit 5d4ab1f (doc/release-1.0.rst). At that commit both levels
+gave SIGNOFF PASS in recording and release runs, with 10 of 10 own checks, also
+in a fresh clone whose build folder started empty.
 
 ![Routed top bogda_pss, 6,487 x 1,081 um, four lanes along the south edge under the band of top logic (run top-antenna-1)](doc/images/bogda_pss_layout_small.png)
 
@@ -26,9 +31,11 @@ Each figure names its run, and runs/runs.rst lists the runs with a record of
 each. Sign-off figures come from `signoff run signoff/NAME.toml --record`
 (runs/signoff.csv), the others from the project's own checks (`make
 own-checks`) on the final netlists and parasitics of those sign-off runs. The
-lane's run of record is lane-antenna-1 (stage inputs of commit 973cebb) and the
-top's is top-antenna-1 (stage inputs of commit 6635c0c), built on that lane;
-the runs before them were lane-recover-2 and top-closure-2 (runs/antenna.rst).
+lane's run of record is lane-antenna-1 (stage inputs of commit 973cebb, the
+same at the present commit). The top rows come from top-antenna-1 (stage inputs
+of commit 6635c0c), built on that lane from the RTL before commit 7087ea9, and
+are open for the present RTL until top-upd-1 is signed off. The rows marked
+(RTL) come from the present RTL.
 
 | Target | Required | Measured | Run, check | State |
 |---|---|---|---|---|
@@ -43,27 +50,27 @@ the runs before them were lane-recover-2 and top-closure-2 (runs/antenna.rst).
 | Lane static IR drop | 1.0% | VDD 0.072%, VSS 0.078% | lane-antenna-1, sign-off | met |
 | Lane DRC, LVS, antenna, equivalence | clean | clean | lane-antenna-1, sign-off | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (30 with --release) | lane-antenna-1, sign-off | met |
-| Top setup, slow corner, 140 MHz | slack at least 0 | +0.101 ns | top-antenna-1, sign-off | met |
-| Top hold, every mode and corner | slack at least 0 | +0.033 ns | top-antenna-1, sign-off | met |
-| Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 125.83 ps; port skew clk 0.425 ns, ring_clk 0.255 ns | top-antenna-1, sign-off | met |
-| Top electrical limits | Liberty limits | worst SRAM input slew 0.567 ns (limit 0.595) | top-antenna-1, sign-off | met |
-| Top DRC, LVS, antenna, routing, equivalence, RTL comparison | clean | clean (DRC 3,008 s) | top-antenna-1, sign-off | met |
-| Top static IR drop | 0.6% | VDD 0.409%, VSS 0.389% | top-antenna-1, sign-off | met |
-| Top outline | at most 7,160,000 um2 | 6,486.72 x 1,081.08 um, 7,012,581 um2 | top-antenna-1, sign-off | met |
-| Strip aspect | 6:1 | 6.00:1 | top-antenna-1, checks/floorplan.tcl | met |
-| Channels between lanes | at most 25 um | 20.16 um | top-antenna-1, checks/floorplan.tcl | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (31 with --release) | top-antenna-1, sign-off | met |
-| Flat timing, both levels | slack at least 0 | setup +0.045 ns (func, slow), hold +0.033 ns (fast) | top-antenna-1, checks/flat_timing.tcl | met |
-| Insertion delay, both levels | at most 4.6 ns | 4.499 ns (u_bist/_348_/CLK) | top-antenna-1, checks/flat_timing.tcl | met |
-| Static IR drop, both levels at 1.25 times the workload | 2% | VDD 0.804%, VSS 0.788% (top 0.680% and 0.654%, lane 0.124% and 0.133%) | top-antenna-1, make handoff (IR reports) | met |
-| Clock gating | at least 92% of flops | 93.6% | top-antenna-1, checks/gating.py | met |
-| Idle power | at most 15% of full load, no SRAM enabled | 4.5%, no SRAM enabled | top-antenna-1, checks/power.sh, typical, with parasitics | met |
-| Partial load power | at most 65% of full load | 60.7% | top-antenna-1, checks/power.sh | met |
-| BIST on all nine macros | pass in final-netlist simulation | pass | top-antenna-1, checks/bist_flat.sh | met |
-| Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | top-antenna-1, checks/scan_shift.sh | met |
-| Four-state, control outputs known after reset | no unknown | none unknown | top-antenna-1, checks/fourstate.sh | met |
-| Antenna ratios, strict deck over the top GDS | 200 without a diode | no marker | top-antenna-1, checks/antenna_strict.sh | met |
-| Hand-off views | LEF matches GDS, Liberty matches flat timing | LEF matches GDS at both levels; Liberty within +2.2 ps and -11.3 ps of flat timing over 672 port checks | top-antenna-1, checks/views_abstract.py, checks/views_timing.tcl | met |
+| Top setup, slow corner, 140 MHz | slack at least 0 | +0.101 ns | top-antenna-1, sign-off | met before 7087ea9; open |
+| Top hold, every mode and corner | slack at least 0 | +0.033 ns | top-antenna-1, sign-off | met before 7087ea9; open |
+| Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 125.83 ps; port skew clk 0.425 ns, ring_clk 0.255 ns | top-antenna-1, sign-off | met before 7087ea9; open |
+| Top electrical limits | Liberty limits | worst SRAM input slew 0.567 ns (limit 0.595) | top-antenna-1, sign-off | met before 7087ea9; open |
+| Top DRC, LVS, antenna, routing, equivalence, RTL comparison | clean | clean (DRC 3,008 s) | top-antenna-1, sign-off | met before 7087ea9; open |
+| Top static IR drop | 0.6% | VDD 0.409%, VSS 0.389% | top-antenna-1, sign-off | met before 7087ea9; open |
+| Top outline | at most 7,160,000 um2 | 6,486.72 x 1,081.08 um, 7,012,581 um2 | top-antenna-1, sign-off | met before 7087ea9; open |
+| Strip aspect | 6:1 | 6.00:1 | top-antenna-1, checks/floorplan.tcl | met before 7087ea9; open |
+| Channels between lanes | at most 25 um | 20.16 um | top-antenna-1, checks/floorplan.tcl | met before 7087ea9; open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (31 with --release) | top-antenna-1, sign-off | met before 7087ea9; open |
+| Flat timing, both levels | slack at least 0 | setup +0.045 ns (func, slow), hold +0.033 ns (fast) | top-antenna-1, checks/flat_timing.tcl | met before 7087ea9; open |
+| Insertion delay, both levels | at most 4.6 ns | 4.499 ns (u_bist/_348_/CLK) | top-antenna-1, checks/flat_timing.tcl | met before 7087ea9; open |
+| Static IR drop, both levels at 1.25 times the workload | 2% | VDD 0.804%, VSS 0.788% (top 0.680% and 0.654%, lane 0.124% and 0.133%) | top-antenna-1, make handoff (IR reports) | met before 7087ea9; open |
+| Clock gating | at least 92% of flops | 93.6% | top-antenna-1, checks/gating.py | met before 7087ea9; open |
+| Idle power | at most 15% of full load, no SRAM enabled | 4.5%, no SRAM enabled | top-antenna-1, checks/power.sh, typical, with parasitics | met before 7087ea9; open |
+| Partial load power | at most 65% of full load | 60.7% | top-antenna-1, checks/power.sh | met before 7087ea9; open |
+| BIST on all nine macros | pass in final-netlist simulation | pass | top-antenna-1, checks/bist_flat.sh | met before 7087ea9; open |
+| Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | top-antenna-1, checks/scan_shift.sh | met before 7087ea9; open |
+| Four-state, control outputs known after reset | no unknown | none unknown | top-antenna-1, checks/fourstate.sh | met before 7087ea9; open |
+| Antenna ratios, strict deck over the top GDS | 200 without a diode | no marker | top-antenna-1, checks/antenna_strict.sh | met before 7087ea9; open |
+| Hand-off views | LEF matches GDS, Liberty matches flat timing | LEF matches GDS at both levels; Liberty within +2.2 ps and -11.3 ps of flat timing over 672 port checks | top-antenna-1, checks/views_abstract.py, checks/views_timing.tcl | met before 7087ea9; open |
 
 ## Build and test
 
@@ -106,8 +113,21 @@ count (NUM_THREADS, 8 by default).
 Closed:
 
 - Specification, interface and review table, reference model and cases, RTL at
-  full size (frozen at commit e9d211e), testbench passing every run at both
-  levels with coverage and mutants.
+  full size (frozen at commit e9d211e, with the update-path repair of commit
+  7087ea9), testbench passing every run at both levels with coverage and
+  mutants (`make ci-top-function`: bench 16 of 16, mutants 28 of 30 and 19 of
+  20; lane sign-off: 27 of 30 and 17 of 20).
+- Update path (runs/top_upd.rst): UPD now counts a copy that lands no later
+  than the edge that accepts the cell's last pixel, and the ring reset reaches
+  the clk side only through its own synchronizer, as a synchronous clear of the
+  request synchronizer and the acknowledge. The bench run upd_window failed on
+  the earlier RTL and passes, reset_ring has a ring reset in each clk cycle of
+  a lone and a held request's handshake, and sign-off's crossing entry for the
+  synchronized ring reset is limited to that synchronizer (limited the same way,
+  it failed on the earlier netlist at u_ring.ack).
+- Lane sign-off at commit de50af8, the lane built again from the stage inputs
+  of lane-antenna-1: SIGNOFF PASS, 29 passed, with every figure in
+  runs/signoff.csv unchanged (setup +0.0444 ns, hold +0.0344 ns).
 - Lane utilization: a recovery stage after the lane's touch-up makes hold cells
   and gates with room to spare smaller (runs/lane_recover.rst): 52.3% of the
   unchanged core, against 52.8% before.
@@ -120,10 +140,10 @@ Closed:
   net of a gate that the recovery had sized down (200.36 against 200), and the
   top was built again from synthesis on the new lane views; its GDS then had no
   marker.
-- Lane sign-off of lane-antenna-1: SIGNOFF PASS, 29 passed, and 30 with
-  `--release`. Top sign-off of top-antenna-1: SIGNOFF PASS, 30 passed, and 31
-  with `--release`; setup +0.101 ns, hold +0.033 ns, insertion delay 4.499 ns
-  flat.
+- At release 1.0 (RTL before commit 7087ea9): lane sign-off of
+  lane-antenna-1, SIGNOFF PASS, 29 passed, and 30 with `--release`; top
+  sign-off of top-antenna-1, SIGNOFF PASS, 30 passed, and 31 with `--release`;
+  setup +0.101 ns, hold +0.033 ns, insertion delay 4.499 ns flat.
 - Own checks (`make own-checks`) on the final netlists of these two runs:
   floorplan and chains of both levels, clock gating, four-state, flat timing
   and insertion delay, idle and partial-load power, scan shift, flat BIST, the
@@ -142,17 +162,18 @@ Closed:
   checks passed), the hand-off (`make handoff` is part of it) and 10 of 10 own
   checks, every figure equal to the runs of record. The comparison is in
   doc/release-1.0.rst (Reproduction).
-- Release 1.0: commit 5d4ab1f, tagged release-1.0 (doc/release-1.0.rst). Later
-  commits change the README only.
+- Release 1.0: commit 5d4ab1f, tagged release-1.0 (doc/release-1.0.rst).
 - CI (`.ci/run`, which calls `make ci`) passed 9 of 9 in a fresh clone of
   commit 19f5660 with an empty HOME.
 
 Open:
 
-- Nothing of sign-off or the own checks. Top mutant 18, below, is open in the
-  verification document.
+- The top of the present RTL: run top-upd-1 (stage inputs of commit 7087ea9,
+  8 threads) had not finished its layout stages when this README was written,
+  so the top's sign-off, the hand-off and the own checks on its netlist have not
+  run. runs/top_upd.rst gives the stages it reached.
 - Surviving mutants of the last runs (doc/verification.rst): at the lane 6, 7,
-  20, 92, 97 and 105, and at the top 6 and 93, each with its equivalence
+  20, 92, 97 and 105, and at the top 6 and 94, each with its equivalence
   argument, and top mutant 18 (lane clock hold of 34 cycles), which the
   specification's wording of the hold does not let a test catch.
 
