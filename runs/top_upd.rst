@@ -76,8 +76,15 @@ ECO round 1                       -4.75      -0.50      fanout14063 (sg13g2_buf_
 ECO round 2                       -0.01      +0.01
 ECO rounds 3 and 4                0.00       +0.03      6_final: 31,613 cells, 740,531 um2 without fill
 reroute                           0.00       +0.03      15 diodes beside gates at 0.95 of the antenna limit
+touch-up                          n/a        n/a        50 hold cells shortened, 17 late clock pins moved to
+                                                        earlier leaves, 70 lane input drivers made sg13g2_buf_8
 ================================  =========  =========  ==========================================================
 
 Slack is the flow's own, at the slow corner (setup) and the fast corner (hold), on extracted wires from the
-detailed route on. The stages after the reroute (touch-up, 6_antenna, reports, GDS) and the top's sign-off had not
-run when this record was written.
+detailed route on; the touch-up prints no slack of its own, and its timing comes with the report stage. Stage
+6_antenna was running the strict deck on the touch-up's GDS when this record was written, so the reports, the GDS
+and the top's sign-off had not run.
+
+ECO round 1 made setup worse, as in top-eco-2: one of its repair buffers (``fanout14063``, a ``sg13g2_buf_1``)
+was left on 1.085 pF with 6.75 ns of slew, and rounds 2 to 4, which repair on extracted wires, took it back to
+0.00 ns. top-antenna-1 reached +0.10 ns after its touch-up, so this run's margin at sign-off is not known.
