@@ -102,5 +102,5 @@ top's stage in a scratch folder on the touch-up database of top-closure-2 (4 thr
 built again from synthesis on the lane's new views, and a fresh clone with an empty build folder rebuilt both
 runs' databases bit for bit.
 top-upd-1 is the top built from synthesis on the RTL of commit 7087ea9 (runs/top_upd.rst); its slack is the flow's
-own after the reroute stage; its touch-up ran, and 6_antenna, the reports and sign-off had not finished when the
-row was written.
+own after the reroute stage; its touch-up ran, 6_antenna placed two diodes and was routing them, and the reports
+and sign-off had not run when the row was written.

@@ -81,9 +81,12 @@ touch-up                          n/a        n/a        50 hold cells shortened,
 ================================  =========  =========  ==========================================================
 
 Slack is the flow's own, at the slow corner (setup) and the fast corner (hold), on extracted wires from the
-detailed route on; the touch-up prints no slack of its own, and its timing comes with the report stage. Stage
-6_antenna was running the strict deck on the touch-up's GDS when this record was written, so the reports, the GDS
-and the top's sign-off had not run.
+detailed route on; the touch-up prints no slack of its own, and its timing comes with the report stage.
+
+Stage 6_antenna's strict deck flagged two top gates on nets from lane outputs, ``u_select/hold13031/A`` on
+``sum_data[219]`` (219.93) and ``u_select/hold12952/A`` on ``sum_data[301]`` (329.72), from Metal2 up. The stage
+placed a diode beside each (``strict_antenna_1`` and ``_2``) and was routing them when this record was written,
+so the reports, the GDS and the top's sign-off had not run.
 
 ECO round 1 made setup worse, as in top-eco-2: one of its repair buffers (``fanout14063``, a ``sg13g2_buf_1``)
 was left on 1.085 pF with 6.75 ns of slew, and rounds 2 to 4, which repair on extracted wires, took it back to
