@@ -34,11 +34,12 @@ proc sharpen_lane_inputs {limit} {
     return $count
 }
 
-# nearest clock gate or port up a clock net's buffers
+# nearest clock gate or port up a clock net's buffers: the gate's instance, or "port:" and the port's name, so that
+# leaves of clk and of ring_clk never count as one root
 proc clock_root {net} {
     while {1} {
         if {[llength [$net getBTerms]]} {
-            return port
+            return "port:[[lindex [$net getBTerms] 0] getName]"
         }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -140,36 +141,123 @@ proc advance_driver {leaves_name iterm arrival limit radius moved_name} {
     return [$buffer getName]
 }
 
+# Clock pins of registers below a buffer, through buffers
+proc buffer_sinks {buffer} {
+    set sinks {}
+    set net [[$buffer findITerm X] getNet]
+    if {$net eq "NULL"} { return {} }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend sinks {*}[buffer_sinks $inst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# A late register whose buffer hangs on a long wire from a far branch, with no earlier leaf near the buffer in the
+# window of advance_driver: in run top-upd-1 the clock split left wire10505_twin1 at x = 681 um on a 1.9 mm wire
+# from clkbuf_4_4__f_clk_regs at x = 2,610 um, so that the port register u_ingress/_699_ stood 0.986 ns after the
+# port registers' mean at sign-off (limit 0.5), and the twin of wire10507 1.5 mm from its branch clocked the
+# lane 0 reset synchronizer at 5.07 ns (limit 4.6 over both levels). The buffer, or the buffer above it where
+# every register below that one is late too, takes its input from a net of the same root within radius um whose
+# arrival brings the registers between 1.1 and 0.1 ns ahead of the limit; the latest such net first. The hold
+# repair that follows in this stage pays for the advance.
+proc advance_far_driver {leaves_name iterm arrival limit radius moved_name} {
+    upvar $leaves_name leaves
+    upvar $moved_name moved
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} { return "" }
+    # one level up where every register below the upper buffer is late
+    set input_net [[$buffer findITerm A] getNet]
+    set upper [[$input_net getFirstOutput] getInst]
+    if {$upper ne "NULL" && [string match sg13g2_buf_* [[$upper getMaster] getName]]
+            && [dict exists $leaves $input_net] && [dict exists $leaves [[$upper findITerm A] getNet]]} {
+        set sinks [buffer_sinks $upper]
+        set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {
+            get_property [sta::find_pin [$sink getName]] arrival_max_rise}]]
+        if {[llength $sinks] && $earliest > $limit - 0.2} { set buffer $upper }
+    }
+    if {[dict exists $moved [$buffer getName]]} { return [$buffer getName] }
+    set input [$buffer findITerm A]
+    if {![dict exists $leaves [$input getNet]]} { return "" }
+    set root [lindex [dict get $leaves [$input getNet]] 4]
+    set input_arrival [get_property [sta::find_pin [$input getName]] arrival_max_rise]
+    set delay [expr {$arrival - $input_arrival}]
+    set earliest [expr {$limit - 1.1 - $delay}]
+    set latest [expr {$limit - 0.1 - $delay}]
+    lassign [$buffer getLocation] x y
+    set best ""
+    dict for {leaf entry} $leaves {
+        lassign $entry leaf_arrival leaf_x leaf_y loads leaf_root slew
+        if {$leaf_root ne $root || $loads >= 8 || $leaf_arrival > $latest || $leaf_arrival < $earliest || $slew > 0.2} continue
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $radius * $micron} continue
+        if {$best eq "" || $leaf_arrival > [lindex [dict get $leaves $best] 0]} { set best $leaf }
+    }
+    if {$best eq ""} { return "" }
+    move_clock_pin leaves $input $best
+    dict set moved [$buffer getName] 1
+    puts [format "touch: buffer %s, input at %.3f ns, moved to far-branch fallback %s, driven at %.3f ns" \
+        [$buffer getName] $input_arrival [$best getName] [lindex [dict get $leaves $best] 0]]
+    return [$buffer getName]
+}
+
 # Registers clocked later than limit ns at the slow corner move to a clock net of the same gate or port within
 # radius um that is driven at least 0.1 ns before the limit and at most 1.1 ns before the register, the latest such
 # net first. Where a gate's registers find none, the gate's own clock pin moves up its tree by as much. The top's
 # latest registers hang on far leaves of the delayed register tree (u_lane_reset/_08_ at 4.748 ns behind a buffer
 # 1.5 mm from its driver, run top-reroute-1), against 4.6 ns of insertion delay over both levels.
+# A port register more than 0.4 ns after the port registers' mean is late too, against a limit of 0.3 ns after the
+# mean, since sign-off bounds the port skew at 0.5 ns.
 proc advance_late_registers {limit radius} {
     set leaves [clock_leaves]
     set count 0
     set gates {}
     set moved {}
+    set late_ports {}
+    set port_arrivals {}
+    foreach name [late_port_registers -1000.0] {
+        dict set port_arrivals $name [get_property [get_pins $name] arrival_max_rise]
+    }
+    set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / [dict size $port_arrivals]}]
+    dict for {name arrival} $port_arrivals {
+        if {$arrival - $port_mean > 0.4} { dict set late_ports $name 1 }
+    }
     foreach pin [get_pins -hierarchical */CLK] {
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival <= $limit} continue
+        set pin_limit $limit
+        if {[dict exists $late_ports [get_full_name $pin]]} {
+            set pin_limit [expr {min($limit, $port_mean + 0.3)}]
+        }
+        if {$arrival eq "" || $arrival <= $pin_limit} continue
         set iterm [sta::sta_to_db_pin $pin]
         if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} continue
         if {![dict exists $leaves [$iterm getNet]]} continue
-        set leaf [earlier_leaf $leaves $iterm [expr {$arrival - 1.1}] [expr {$limit - 0.1}] $radius]
+        set leaf [earlier_leaf $leaves $iterm [expr {$arrival - 1.1}] [expr {$pin_limit - 0.1}] $radius]
         if {$leaf ne ""} {
             move_clock_pin leaves $iterm $leaf
             puts [format "touch: %s at %.3f ns moved to %s, driven at %.3f ns" [get_full_name $pin] $arrival \
                 [$leaf getName] [lindex [dict get $leaves $leaf] 0]]
             incr count
             # a flop that takes this one's output straight, such as a synchronizer's second stage, goes with it,
-            # so that no hold cell comes between them
+            # so that no hold cell comes between them; only a flop on a leaf of the same root, since a flop of the
+            # other clock there is the first stage of a crossing (in run top-upd-1 the ack flop u_ring/_0083_ took
+            # u_ring/u_ack_sync/_0_, the ring_clk side's first stage, onto a clk leaf)
             set output [[[$iterm getInst] findITerm Q] getNet]
+            set root [lindex [dict get $leaves $leaf] 4]
             foreach next [expr {$output eq "NULL" ? {} : [$output getITerms]}] {
                 set inst [$next getInst]
                 if {[[$next getMTerm] getName] ne "D" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
                 set clock [$inst findITerm CLK]
                 if {[$clock getNet] eq $leaf} continue
+                if {[clock_root [$clock getNet]] ne $root} {
+                    puts "touch: [$inst getName] stays, on another clock root"
+                    continue
+                }
                 move_clock_pin leaves $clock $leaf
                 puts "touch: [$inst getName] follows it"
                 incr count
@@ -177,8 +265,11 @@ proc advance_late_registers {limit radius} {
             continue
         }
         set gate [lindex [dict get $leaves [$iterm getNet]] 4]
-        if {$gate eq "port" || $gate eq "" || ![string match sg13g2_*gcp* [[$gate getMaster] getName]]} {
-            set driver [advance_driver leaves $iterm $arrival $limit $radius moved]
+        if {[string match port:* $gate] || $gate eq "" || ![string match sg13g2_*gcp* [[$gate getMaster] getName]]} {
+            set driver [advance_driver leaves $iterm $arrival $pin_limit $radius moved]
+            if {$driver eq ""} {
+                set driver [advance_far_driver leaves $iterm $arrival $pin_limit [expr {2 * $radius}] moved]
+            }
             if {$driver ne ""} {
                 puts [format "touch: %s at %.3f ns follows its driver %s" [get_full_name $pin] $arrival $driver]
                 incr count
@@ -187,8 +278,8 @@ proc advance_late_registers {limit radius} {
             puts [format "touch: %s at %.3f ns has no earlier leaf near it" [get_full_name $pin] $arrival]
             continue
         }
-        if {![dict exists $gates $gate] || [dict get $gates $gate] < $arrival - $limit} {
-            dict set gates $gate [expr {$arrival - $limit}]
+        if {![dict exists $gates $gate] || [dict get $gates $gate] < $arrival - $pin_limit} {
+            dict set gates $gate [expr {$arrival - $pin_limit}]
         }
     }
     dict for {gate excess} $gates {
