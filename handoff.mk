@@ -10,7 +10,7 @@ VIEW_MODES := func capture shift
 # the top's abstract and timing views, written by the lane's script
 .PHONY: top-views
 top-views: top-final
-	$(call stage,bogda_pss,views,views/bogda_pss.lef,build/bogda_pss/6_final.def $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) constraints/bogda_pss/func.sdc flow/views.tcl flow/lib/view_tables.py,env FINAL_STAGE=6_antenna $(views_stage))
+	$(call stage,bogda_pss,views,views/bogda_pss.lef,build/bogda_pss/6_final.def $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) constraints/bogda_pss/func.sdc flow/views.tcl flow/lib/view_tables.py,env FINAL_STAGE=6_hold $(views_stage))
 
 # each mode's constraints with the port budgets as numbers, one file a corner
 handoff_sdc_stage = bash -c 'for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
@@ -21,7 +21,7 @@ lane-sdc: lane-final
 	$(call stage,pss_lane,sdc,sdc/pss_lane_shift_fast.sdc,build/pss_lane/6_final.def $(LANE_COMMON) $(FINAL_TCL) $(LANE_SDC) flow/handoff/sdc.tcl,$(call handoff_sdc_stage,6_antenna))
 
 top-sdc: top-final
-	$(call stage,bogda_pss,sdc,sdc/bogda_pss_shift_fast.sdc,build/bogda_pss/6_final.def $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) $(TOP_SDC) flow/handoff/sdc.tcl,$(call handoff_sdc_stage,6_antenna))
+	$(call stage,bogda_pss,sdc,sdc/bogda_pss_shift_fast.sdc,build/bogda_pss/6_final.def $(LANE_VIEWS) $(TOP_COMMON) $(FINAL_TCL) $(TOP_SDC) flow/handoff/sdc.tcl,$(call handoff_sdc_stage,6_hold))
 
 # the power and IR reports join the hand-off where their makefile defines them
 -include reports.mk

@@ -2,7 +2,7 @@
 HANDOFF_SOURCE ?= build
 HANDOFF_OUT ?= build/handoff
 HANDOFF_LANE_STAGE ?= 6_antenna
-HANDOFF_TOP_STAGE ?= 6_antenna
+HANDOFF_TOP_STAGE ?= 6_hold
 
 .PHONY: handoff-reports
 handoff-reports:

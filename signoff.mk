@@ -29,7 +29,7 @@ check-floorplan-lane:
 	BLOCK=pss_lane ODB=build/pss_lane/6_antenna.odb openroad -exit -no_init checks/floorplan.tcl
 
 check-floorplan-top:
-	BLOCK=bogda_pss ODB=build/bogda_pss/6_antenna.odb openroad -exit -no_init checks/floorplan.tcl
+	BLOCK=bogda_pss ODB=build/bogda_pss/6_hold.odb openroad -exit -no_init checks/floorplan.tcl
 
 check-gating:
 	python3 checks/gating.py --lane build/signoff/pss_lane/layout/final.v --top build/signoff/bogda_pss/layout/final.v

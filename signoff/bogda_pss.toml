@@ -4,7 +4,7 @@ patience = 8
 
 [files]
 synth = "build/bogda_pss/1_synth.v"
-odb = "build/bogda_pss/6_antenna.odb"
+odb = "build/bogda_pss/6_hold.odb"
 gds = "build/bogda_pss/6_final.gds"
 
 # the kit's own Liberty: the platform copy gives A_DOUT a max_capacitance without unit
