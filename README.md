@@ -15,27 +15,32 @@ commit 7087ea9 (runs/top_upd.rst): UPD counted a copy that landed up to two
 edges after the acceptance of a cell's last pixel, and a ring reset could split
 a copy or pulse a second one. The lane's RTL did not change. The lane, built
 again from the same stage inputs, gives SIGNOFF PASS with the figures of its run
-of record, lane-antenna-1. The top of the present RTL is being laid out again
-(run top-upd-1) and is not signed off: the top figures in the table below are
-those of top-antenna-1, built from the RTL before commit 7087ea9.
+of record, lane-antenna-1. The top was laid out again from synthesis. Its first
+run, top-upd-1, failed sign-off on two faults of the touch-up stage, which were
+mended at commit 7c629cf, and a hold stage on the routed database was added at
+commit 2e4e439. The top's run of record, top-upd-2, gives SIGNOFF PASS
+(30 checks passed) in a recording run, and the 10 own checks pass on it.
 
-Release 1.0 is commit 5d4ab1f (doc/release-1.0.rst). At that commit both levels
-gave SIGNOFF PASS in recording and release runs, with 10 of 10 own checks, also
-in a fresh clone whose build folder started empty.
+Release 1.0 is commit 5d4ab1f (doc/release-1.0.rst), on the RTL before the
+update-path repair. At that commit both levels gave SIGNOFF PASS in recording
+and release runs, with 10 of 10 own checks, also in a fresh clone whose build
+folder started empty. No release has been made of the present RTL.
 
-![Routed top bogda_pss, 6,487 x 1,081 um, four lanes along the south edge under the band of top logic (run top-antenna-1)](doc/images/bogda_pss_layout_small.png)
+![Routed top bogda_pss, 6,487 x 1,081 um, four lanes along the south edge under the band of top logic (run top-upd-2)](doc/images/bogda_pss_layout_small.png)
 
 ## Targets and results
 
 Each figure names its run, and runs/runs.rst lists the runs with a record of
 each. Sign-off figures come from `signoff run signoff/NAME.toml --record`
 (runs/signoff.csv), the others from the project's own checks (`make
-own-checks`) on the final netlists and parasitics of those sign-off runs. The
-lane's run of record is lane-antenna-1 (stage inputs of commit 973cebb, the
-same at the present commit). The top rows come from top-antenna-1 (stage inputs
-of commit 6635c0c), built on that lane from the RTL before commit 7087ea9, and
-are open for the present RTL until top-upd-1 is signed off. The rows marked
-(RTL) come from the present RTL.
+own-checks` and its targets) on the final netlists and parasitics of those
+sign-off runs. The lane's run of record is lane-antenna-1 (stage inputs of
+commit 973cebb, the same at the present commit). The top's is top-upd-2: its
+stages up to the reroute ran on the stage inputs of commit 7087ea9 (run
+top-upd-1), the touch-up and later stages on those of commit 2e4e439, the same
+at the present commit. Its sign-off, the own checks and the hand-off ran at
+commit 2e4e439, with only documents changed since. The rows marked (RTL) come
+from the present RTL.
 
 | Target | Required | Measured | Run, check | State |
 |---|---|---|---|---|
@@ -50,27 +55,27 @@ are open for the present RTL until top-upd-1 is signed off. The rows marked
 | Lane static IR drop | 1.0% | VDD 0.072%, VSS 0.078% | lane-antenna-1, sign-off | met |
 | Lane DRC, LVS, antenna, equivalence | clean | clean | lane-antenna-1, sign-off | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (30 with --release) | lane-antenna-1, sign-off | met |
-| Top setup, slow corner, 140 MHz | slack at least 0 | +0.101 ns | top-antenna-1, sign-off | met before 7087ea9; open |
-| Top hold, every mode and corner | slack at least 0 | +0.033 ns | top-antenna-1, sign-off | met before 7087ea9; open |
-| Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 125.83 ps; port skew clk 0.425 ns, ring_clk 0.255 ns | top-antenna-1, sign-off | met before 7087ea9; open |
-| Top electrical limits | Liberty limits | worst SRAM input slew 0.567 ns (limit 0.595) | top-antenna-1, sign-off | met before 7087ea9; open |
-| Top DRC, LVS, antenna, routing, equivalence, RTL comparison | clean | clean (DRC 3,008 s) | top-antenna-1, sign-off | met before 7087ea9; open |
-| Top static IR drop | 0.6% | VDD 0.409%, VSS 0.389% | top-antenna-1, sign-off | met before 7087ea9; open |
-| Top outline | at most 7,160,000 um2 | 6,486.72 x 1,081.08 um, 7,012,581 um2 | top-antenna-1, sign-off | met before 7087ea9; open |
-| Strip aspect | 6:1 | 6.00:1 | top-antenna-1, checks/floorplan.tcl | met before 7087ea9; open |
-| Channels between lanes | at most 25 um | 20.16 um | top-antenna-1, checks/floorplan.tcl | met before 7087ea9; open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (31 with --release) | top-antenna-1, sign-off | met before 7087ea9; open |
-| Flat timing, both levels | slack at least 0 | setup +0.045 ns (func, slow), hold +0.033 ns (fast) | top-antenna-1, checks/flat_timing.tcl | met before 7087ea9; open |
-| Insertion delay, both levels | at most 4.6 ns | 4.499 ns (u_bist/_348_/CLK) | top-antenna-1, checks/flat_timing.tcl | met before 7087ea9; open |
-| Static IR drop, both levels at 1.25 times the workload | 2% | VDD 0.804%, VSS 0.788% (top 0.680% and 0.654%, lane 0.124% and 0.133%) | top-antenna-1, make handoff (IR reports) | met before 7087ea9; open |
-| Clock gating | at least 92% of flops | 93.6% | top-antenna-1, checks/gating.py | met before 7087ea9; open |
-| Idle power | at most 15% of full load, no SRAM enabled | 4.5%, no SRAM enabled | top-antenna-1, checks/power.sh, typical, with parasitics | met before 7087ea9; open |
-| Partial load power | at most 65% of full load | 60.7% | top-antenna-1, checks/power.sh | met before 7087ea9; open |
-| BIST on all nine macros | pass in final-netlist simulation | pass | top-antenna-1, checks/bist_flat.sh | met before 7087ea9; open |
-| Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | top-antenna-1, checks/scan_shift.sh | met before 7087ea9; open |
-| Four-state, control outputs known after reset | no unknown | none unknown | top-antenna-1, checks/fourstate.sh | met before 7087ea9; open |
-| Antenna ratios, strict deck over the top GDS | 200 without a diode | no marker | top-antenna-1, checks/antenna_strict.sh | met before 7087ea9; open |
-| Hand-off views | LEF matches GDS, Liberty matches flat timing | LEF matches GDS at both levels; Liberty within +2.2 ps and -11.3 ps of flat timing over 672 port checks | top-antenna-1, checks/views_abstract.py, checks/views_timing.tcl | met before 7087ea9; open |
+| Top setup, slow corner, 140 MHz | slack at least 0 | +0.086 ns | top-upd-2, sign-off | met |
+| Top hold, every mode and corner | slack at least 0 | +0.031 ns | top-upd-2, sign-off | met |
+| Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 143.80 ps; port skew clk 0.299 ns, ring_clk 0.200 ns | top-upd-2, sign-off | met |
+| Top electrical limits | Liberty limits | worst SRAM input slew 0.590 ns (limit 0.595) | top-upd-2, sign-off | met |
+| Top DRC, LVS, antenna, routing, equivalence, RTL comparison, crossings | clean | clean (DRC 3,828 s) | top-upd-2, sign-off | met |
+| Top static IR drop | 0.6% | VDD 0.416%, VSS 0.423% | top-upd-2, sign-off | met |
+| Top outline | at most 7,160,000 um2 | 6,486.72 x 1,081.08 um, 7,012,663 um2 | top-upd-2, sign-off | met |
+| Strip aspect | 6:1 | 6.00:1 | top-upd-2, checks/floorplan.tcl | met |
+| Channels between lanes | at most 25 um | 20.16 um | top-upd-2, checks/floorplan.tcl | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (recording run; no release run) | top-upd-2, sign-off | met |
+| Flat timing, both levels | slack at least 0 | setup +0.045 ns (func, slow), hold +0.031 ns (fast) | top-upd-2, checks/flat_timing.tcl | met |
+| Insertion delay, both levels | at most 4.6 ns | 4.496 ns (u_window/_1892_/CLK) | top-upd-2, checks/flat_timing.tcl | met |
+| Static IR drop, both levels at 1.25 times the workload | 2% | VDD 0.807%, VSS 0.817% (top 0.682% and 0.683%, lane 0.124% and 0.133%) | top-upd-2, make handoff (IR reports) | met |
+| Clock gating | at least 92% of flops | 93.5% | top-upd-2, checks/gating.py | met |
+| Idle power | at most 15% of full load, no SRAM enabled | 5.3%, no SRAM enabled | top-upd-2, checks/power.sh, typical, with parasitics | met |
+| Partial load power | at most 65% of full load | 60.9% | top-upd-2, checks/power.sh | met |
+| BIST on all nine macros | pass in final-netlist simulation | pass | top-upd-2, checks/bist_flat.sh | met |
+| Scan shift, 16 chains | every chain shifts | pass, longest 1,519 flops | top-upd-2, checks/scan_shift.sh | met |
+| Four-state, control outputs known after reset | no unknown | none unknown | top-upd-2, checks/fourstate.sh | met |
+| Antenna ratios, strict deck over the top GDS | 200 without a diode | no marker | top-upd-2, checks/antenna_strict.sh | met |
+| Hand-off views | LEF matches GDS, Liberty matches flat timing | LEF matches GDS at both levels; Liberty within +1.6 ps and -11.1 ps of flat timing over 672 port checks | top-upd-2, checks/views_abstract.py, checks/views_timing.tcl | met |
 
 ## Build and test
 
@@ -128,6 +133,19 @@ Closed:
 - Lane sign-off at commit de50af8, the lane built again from the stage inputs
   of lane-antenna-1: SIGNOFF PASS, 29 passed, with every figure in
   runs/signoff.csv unchanged (setup +0.0444 ns, hold +0.0344 ns).
+- Top sign-off of top-upd-2 at commit 2e4e439 (`--record`): SIGNOFF PASS,
+  30 checks passed, setup +0.086 ns, hold +0.031 ns. top-upd-1
+  had failed crossings, clocks, equiv and rtl: the touch-up had moved the first
+  stage of the ring_clk synchronizer of the handshake's acknowledge onto a clk
+  leaf, and left the port register of pix_valid 0.986 ns after the port
+  registers' mean on a long clock wire (runs/top_upd.rst).
+- Own checks on the final netlists of top-upd-2 and lane-antenna-1, each run by
+  its `make` target: floorplan and chains of both levels, clock gating,
+  four-state, flat timing and insertion delay, idle and partial-load power,
+  scan shift, flat BIST, the strict antenna deck and the hand-off views check
+  pass, 10 of 10.
+- Hand-off views, power and IR reports of both levels (`make handoff`) from
+  top-upd-2 and lane-antenna-1.
 - Lane utilization: a recovery stage after the lane's touch-up makes hold cells
   and gates with room to spare smaller (runs/lane_recover.rst): 52.3% of the
   unchanged core, against 52.8% before.
@@ -144,12 +162,8 @@ Closed:
   lane-antenna-1, SIGNOFF PASS, 29 passed, and 30 with `--release`; top
   sign-off of top-antenna-1, SIGNOFF PASS, 30 passed, and 31 with `--release`;
   setup +0.101 ns, hold +0.033 ns, insertion delay 4.499 ns flat.
-- Own checks (`make own-checks`) on the final netlists of these two runs:
-  floorplan and chains of both levels, clock gating, four-state, flat timing
-  and insertion delay, idle and partial-load power, scan shift, flat BIST, the
-  strict antenna deck and the hand-off views check pass, 10 of 10.
-- Hand-off views, power and IR reports of both levels (`make handoff`,
-  doc/integration.rst).
+  Own checks (`make own-checks`) on the final netlists of these two runs
+  passed 10 of 10.
 - Reproduction: a fresh clone with an empty build folder, 8 threads, ran the
   layout stages of both levels (`make lane-views` at commit bcadd56, then `make
   top-final` at commit 6635c0c, which kept the lane's stages up to 6_recover,
@@ -164,14 +178,13 @@ Closed:
   doc/release-1.0.rst (Reproduction).
 - Release 1.0: commit 5d4ab1f, tagged release-1.0 (doc/release-1.0.rst).
 - CI (`.ci/run`, which calls `make ci`) passed 9 of 9 in a fresh clone of
-  commit 19f5660 with an empty HOME.
+  commit 2e4e439 with an empty HOME.
 
 Open:
 
-- The top of the present RTL: run top-upd-1 (stage inputs of commit 7087ea9,
-  8 threads) had not finished its layout stages when this README was written,
-  so the top's sign-off, the hand-off and the own checks on its netlist have not
-  run. runs/top_upd.rst gives the stages it reached.
+- No release run (`--release`) and no rebuild in a fresh clone have been made
+  of top-upd-2; `make signoff` as one command from an empty build folder was
+  last run for release 1.0.
 - Surviving mutants of the last runs (doc/verification.rst): at the lane 6, 7,
   20, 92, 97 and 105, and at the top 6 and 94, each with its equivalence
   argument, and top mutant 18 (lane clock hold of 34 cycles), which the
@@ -179,21 +192,29 @@ Open:
 
 Known weaknesses, each with its figure in doc/integration.rst:
 
-- Setup margins: lane +0.044 ns, top +0.101 ns, flat +0.045 ns; hold +0.033
-  to +0.034 ns at the fast corner. The top's clk port skew is 0.425 ns against
-  0.5 ns at the slow corner.
-- Insertion delay 4.499 ns against 4.6 ns.
+- Setup margins: lane +0.044 ns, top +0.086 ns, flat +0.045 ns; hold
+  +0.031 to +0.034 ns at the fast corner. The top's clk port skew is
+  0.299 ns against 0.5 ns at the slow corner. The top's clock pin slew is
+  143.80 ps against 150 ps, and the delay-line SRAM's A_BIST_DIN[7] sees
+  0.590 ns of slew against 0.595 ns at the slow corner (top-upd-2, sign-off).
+- Insertion delay 4.496 ns against 4.6 ns.
 - The views' tables are sampled by write_timing_model at 4 clock and 6 data
   slews, and paths through the block at the first clock slew only.
 - The ECO's incremental global route can detour long nets, and the reroute
   stage mends only those over twice their pin span; the router can stall for
   twenty minutes or more in one single-threaded iteration.
-- The top touch-up's clock-buffer move and antenna fallback were written for
-  the faults of top-closure-1 and -2. In top-antenna-1 the clock-pin move ran
-  again (5 pins), the buffer move and the fallback did not.
-- Stage 6_antenna found nothing to repair at the top in top-antenna-1; its
-  buffer beside a lane pin ran only in a trial on top-closure-2's database,
-  where the strict deck then passed the two nets it had repaired.
+- The top touch-up's clock moves and antenna fallback were written for faults
+  seen once (top-closure-1 and -2, top-upd-1). In top-upd-2 the clock moves
+  re-drove four clock buffers from nets up to 500 um away, two of them branch
+  buffers whose other registers were not late; the antenna fallback did not
+  run.
+- The touch-up repairs hold before its clock moves are routed; stage 6_hold
+  then pads the endpoints that the routed database misses at the fast corner
+  (two scan links in top-upd-2), checking setup only at the fast corner.
+- Stage 6_antenna put diodes beside two top gates on lane output nets in
+  top-upd-2; its buffer beside a lane pin ran only in a trial on
+  top-closure-2's database, where the strict deck then passed the two nets it
+  had repaired.
 - The strict deck takes 25 minutes over the top's GDS, and the top's 6_antenna
   stage runs it once more before sign-off.
 - The flat BIST does not detect two swapped SRAM data bits, which LVS and
