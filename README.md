@@ -146,6 +146,10 @@ Closed:
   pass, 10 of 10.
 - Hand-off views, power and IR reports of both levels (`make handoff`) from
   top-upd-2 and lane-antenna-1.
+- No ECO script or metal patch of an earlier run became unneeded with
+  top-upd-2: the top's ECO, reroute, touch-up, antenna and hold steps are
+  generic stages of the flow (flow/bogda_pss), and every one of them ran in
+  top-upd-2.
 - Lane utilization: a recovery stage after the lane's touch-up makes hold cells
   and gates with room to spare smaller (runs/lane_recover.rst): 52.3% of the
   unchanged core, against 52.8% before.
