@@ -179,4 +179,5 @@ target: flat timing setup +0.045 ns (func, slow) and hold +0.031 ns (fast), inse
 16 chains of up to 1,519 flops; flat BIST passing on all nine SRAMs; four-state; no marker under the strict antenna
 deck; the hand-off views within +1.6 and -11.1 ps of flat timing. The hand-off's IR reports read 0.807% (VDD) and
 0.817% (VSS) over both levels at 1.25 times the workload (270.030 mW). CI (``.ci/run``) passed 9 of 9 in a fresh
-clone of commit 2e4e439 with an empty HOME. No release run (``--release``) was made of top-upd-2.
+clone of commit 2e4e439 with an empty HOME. ``signoff run signoff/bogda_pss.toml --release`` at commit 2f4f87c, which
+changed documents only, gave SIGNOFF PASS with 31 checks passed and the same figures.

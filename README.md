@@ -19,7 +19,7 @@ of record, lane-antenna-1. The top was laid out again from synthesis. Its first
 run, top-upd-1, failed sign-off on two faults of the touch-up stage, which were
 mended at commit 7c629cf, and a hold stage on the routed database was added at
 commit 2e4e439. The top's run of record, top-upd-2, gives SIGNOFF PASS
-(30 checks passed) in a recording run, and the 10 own checks pass on it.
+(30 checks passed, and 31 with `--release`), and the 10 own checks pass on it.
 
 Release 1.0 is commit 5d4ab1f (doc/release-1.0.rst), on the RTL before the
 update-path repair. At that commit both levels gave SIGNOFF PASS in recording
@@ -64,7 +64,7 @@ from the present RTL.
 | Top outline | at most 7,160,000 um2 | 6,486.72 x 1,081.08 um, 7,012,663 um2 | top-upd-2, sign-off | met |
 | Strip aspect | 6:1 | 6.00:1 | top-upd-2, checks/floorplan.tcl | met |
 | Channels between lanes | at most 25 um | 20.16 um | top-upd-2, checks/floorplan.tcl | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (recording run; no release run) | top-upd-2, sign-off | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (31 with --release) | top-upd-2, sign-off | met |
 | Flat timing, both levels | slack at least 0 | setup +0.045 ns (func, slow), hold +0.031 ns (fast) | top-upd-2, checks/flat_timing.tcl | met |
 | Insertion delay, both levels | at most 4.6 ns | 4.496 ns (u_window/_1892_/CLK) | top-upd-2, checks/flat_timing.tcl | met |
 | Static IR drop, both levels at 1.25 times the workload | 2% | VDD 0.807%, VSS 0.817% (top 0.682% and 0.683%, lane 0.124% and 0.133%) | top-upd-2, make handoff (IR reports) | met |
@@ -134,7 +134,9 @@ Closed:
   of lane-antenna-1: SIGNOFF PASS, 29 passed, with every figure in
   runs/signoff.csv unchanged (setup +0.0444 ns, hold +0.0344 ns).
 - Top sign-off of top-upd-2 at commit 2e4e439 (`--record`): SIGNOFF PASS,
-  30 checks passed, setup +0.086 ns, hold +0.031 ns. top-upd-1
+  30 checks passed, setup +0.086 ns, hold +0.031 ns; with `--release` at
+  commit 2f4f87c (documents changed since 2e4e439), SIGNOFF PASS, 31 passed,
+  the same figures. top-upd-1
   had failed crossings, clocks, equiv and rtl: the touch-up had moved the first
   stage of the ring_clk synchronizer of the handshake's acknowledge onto a clk
   leaf, and left the port register of pix_valid 0.986 ns after the port
@@ -186,9 +188,8 @@ Closed:
 
 Open:
 
-- No release run (`--release`) and no rebuild in a fresh clone have been made
-  of top-upd-2; `make signoff` as one command from an empty build folder was
-  last run for release 1.0.
+- No rebuild in a fresh clone has been made of top-upd-2, and `make signoff`
+  as one command from an empty build folder was last run for release 1.0.
 - Surviving mutants of the last runs (doc/verification.rst): at the lane 6, 7,
   20, 92, 97 and 105, and at the top 6 and 94, each with its equivalence
   argument, and top mutant 18 (lane clock hold of 34 cycles), which the
