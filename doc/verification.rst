@@ -34,11 +34,12 @@ idle          25,416    lanes enabled, clocks running, no pixels     no word, st
                         for 3,000 cycles, then a status read
 partial       31,787    lanes 0 and 1 only, 16 rows of 1,280, the    320 words, END where the minimum reaches
                         match moving across hypothesis 15            hypothesis 15
-bist          54,966    BIST with every lane disabled, no pixels     ``BIST_DONE`` after each BIST, ``BIST_FAIL``
+bist          69,248    BIST with every lane disabled, no pixels     ``BIST_DONE`` after each BIST, ``BIST_FAIL``
                         and a read fault in every lane SRAM, then    of the eight lane SRAMs after the first and
-                        BIST started by a copy in row 10 of a frame  none after the second, the frame cut by BIST
-                        without the fault, rows going on without     ends, rows without ``pix_sof`` are dropped,
-                        ``pix_sof``, then a clean frame              the next frame is bit-exact
+                        BIST started by a copy in row 10 of a frame  the third and none after the second, the
+                        without the fault, rows going on without     frame cut by BIST ends, rows without
+                        ``pix_sof``, then a clean frame, then BIST   ``pix_sof`` are dropped, the next frame is
+                        under a stuck-at-0 bit in every lane SRAM    bit-exact
 ring          48,631    load, read-back, an update in mid-row 10 of  read-back of every image, UPD from the copy
                         a frame changing coefficients (``DR``        to the end of the frame, new coefficients from
                         included), lane enables and width together,  row 11, new enables and width from the next
@@ -94,7 +95,7 @@ upd_window    12,899    nine frames of W = 16 and 8 rows, each with  UPD of cell
                         edge after it
 ============  ========  ===========================================  ==============================================
 
-All runs together take 509,035 ``clk`` cycles. Every run also checks the lane SRAMs
+All runs together take 523,317 ``clk`` cycles. Every run also checks the lane SRAMs
 in the cycles that its case marks idle (see Lane SRAM model).
 
 Case files
@@ -112,7 +113,8 @@ stim.hex           one 32-bit word per ``clk`` cycle k, sampled at rising edge k
                    [9:0] ``pix_right``, [19:10] ``pix_left``, [20] ``pix_sol``,
                    [21] ``pix_sof``, [22] ``pix_valid``, [23] ``res_ready``,
                    [24] ``rst_n``, [25] every lane idle, [26] lane SRAM read
-                   fault, [31:27] zero; the file length is the run length
+                   fault, [27] lane SRAM stuck-at-0 fault, [31:28] zero; the
+                   file length is the run length
 ring.hex           ring events in time order, 20 hex digits each: cycle[31:0],
                    action[7:0], image[7:0], status value[15:0], status mask[15:0]
 expect.hex         expected words in order, 48 hex digits each: flags[31:0],
@@ -183,9 +185,15 @@ workload, partial, backpressure and upd_window to 212 in reset_ring.
 While bit 26 is set, every read of word 0x5A returns bit 37 inverted, at the
 functional and at the BIST port. The bist run sets it over its first BIST alone,
 so all eight lane SRAMs fail that march and the second BIST must clear their
-``BIST_FAIL`` bits. The reference model expects those eight bits (``BIST_FAIL`` =
-0x1FE) after a march that runs wholly under the fault and none after one that
-runs without it. It masks them while a failing march may still be running.
+``BIST_FAIL`` bits. While bit 27 is set, bit 37 of word 0x5A reads 0 whatever
+was written, as a cell stuck at 0. Only a read that expects a 1 finds it, so the
+third BIST of the bist run, under this fault, fails only if the march writes and
+reads the ones background of March C- at that word. A march that never reads a 1
+passes the first two BISTs and not the third. An example is the element counter
+counting down, which runs up(w0), then up(r0,w0) twice and up(r0). The
+reference model expects the eight lane bits (``BIST_FAIL`` = 0x1FE) after a march
+that runs wholly under either fault and none after one that runs without one. It
+masks them while a failing march may still be running.
 
 The model sets a flag of the package at the start of the run. The project's flat
 netlist simulations (checks/bist_flat.sh and checks/power.sh) build the bench with
@@ -440,6 +448,8 @@ pending update could make that frame send words, and its copy may land on that
 edge. A two-state simulation gives one outcome for each ring reset that meets a
 copy, so a copy split by the ring reset cannot be seen in the bench. A copy with
 ``BIST_START`` while BIST runs and a drop in the cycle of an ``OVF_CLR`` copy are
-not exercised. The read fault hits all eight lane SRAMs at once, so the order of
-the ``BIST_FAIL`` bits is not checked, and the delay-line SRAM never fails its
-march in simulation. The idle check covers the lane SRAMs and not the delay line.
+not exercised. Both march faults hit all eight lane SRAMs at once, so the order
+of the ``BIST_FAIL`` bits is not checked, and the delay-line SRAM never fails its
+march in simulation. No fault couples two cells, so the bench does not show that
+the down elements of the march run in descending address order. The idle check
+covers the lane SRAMs and not the delay line.

@@ -111,7 +111,8 @@ class Run:
         self.rng = np.random.default_rng(seed)
         self.drops_allowed = drops_allowed
         self.stim = {key: np.zeros(MAX_CYCLES, dtype=np.int64)
-                     for key in ("valid", "sof", "sol", "left", "right", "ready", "rst_n", "idle", "fault")}
+                     for key in ("valid", "sof", "sol", "left", "right", "ready", "rst_n", "idle", "fault",
+                                 "stuck")}
         self.stim["ready"][:] = 1
         self.stim["rst_n"][:] = 1
         self.now = 0
@@ -361,7 +362,7 @@ class Run:
             for k in range(self.length):
                 word = (s["right"][k] | (s["left"][k] << 10) | (s["sol"][k] << 20) | (s["sof"][k] << 21) |
                         (s["valid"][k] << 22) | (s["ready"][k] << 23) | (s["rst_n"][k] << 24) |
-                        (s["idle"][k] << 25) | (s["fault"][k] << 26))
+                        (s["idle"][k] << 25) | (s["fault"][k] << 26) | (s["stuck"][k] << 27))
                 out.write(f"{int(word):08x}\n")
         with open(os.path.join(folder, "config.hex"), "w") as out:
             for config in self.images:
@@ -481,7 +482,12 @@ def bist():
     left, right = plane_scene(run.rng, 16, 128, 30.0, 0.1, 0.0)
     run.frame(left, right)
     run.idle(100)
-    run.read(start, run.now)
+    ready = run.read(start, run.now)
+
+    # BIST under a stuck-at-0 bit in every lane SRAM, which only the march's reads of ones find
+    started = run.update(ready + 10)
+    run.stim["stuck"][ready:started + 7 + model.BIST_CYCLES_MAX + 60] = 1
+    run.read(start, started + model.BIST_CYCLES_MAX + 150)
     run.finish()
     run.meta[1:5] = [32, 0, 0, 0]
     assert [f["crow"] for f in fields_of(run)] == [0] * 16 + [0] * 16 + [1] * 16

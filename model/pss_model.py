@@ -273,6 +273,7 @@ class Core:
         self.rst_n = stim["rst_n"]
         self.length = len(self.valid)
         self.fault = stim.get("fault", np.zeros(self.length, dtype=np.int64))
+        self.stuck = stim.get("stuck", np.zeros(self.length, dtype=np.int64))
         self.copies = sorted(copies, key=lambda copy: copy.first)
         self.pending = list(pending)
         self.drops_allowed = drops_allowed
@@ -479,9 +480,11 @@ class Core:
         self.words = words
         return words
 
-    # BIST_FAIL after a march, every lane SRAM fails one that runs under the bench's read fault
+    # BIST_FAIL after a march, every lane SRAM fails one that runs under either of the bench's faults,
+    # since March C- reads every bit both as 0 and as 1
     def march_result(self, copy):
-        faulty = self.fault[copy.first - 2:copy.last + BIST_CYCLES_MAX + 1]
+        window = slice(copy.first - 2, copy.last + BIST_CYCLES_MAX + 1)
+        faulty = (self.fault[window] | self.stuck[window]) != 0
         if faulty.all():
             return LANE_SRAMS_FAIL
         if not faulty.any():

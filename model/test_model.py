@@ -255,3 +255,24 @@ def test_march_under_fault_sets_lane_fail_bits_until_next_start():
     for edge in (6000, 9000):
         value, mask = core.status_at(edge)
         assert mask & fail_field == fail_field and value & fail_field == 0
+
+
+def test_march_under_stuck_bit_fails_like_read_fault():
+    length = 10000
+    stim = stream(length)
+    stim["ready"][:] = 1
+    stim["rst_n"][:] = 1
+    stim["rst_n"][:4] = 0
+    stim["stuck"] = np.zeros(length, dtype=np.int64)
+    stim["stuck"][4900:8200] = 1
+    march = Config(bist_start=1)
+    core = Core(stim, [Copy(march, 200, 207), Copy(march, 5000, 5007)])
+    core.expected()
+    fail_field = ((1 << model.BIST_FAIL_BITS) - 1) << model.BIT_BIST_FAIL
+
+    value, mask = core.status_at(4000)
+    assert mask & fail_field == fail_field and value & fail_field == 0
+
+    value, mask = core.status_at(9000)
+    assert mask & fail_field == fail_field
+    assert value & fail_field == model.LANE_SRAMS_FAIL << model.BIT_BIST_FAIL

@@ -3,7 +3,7 @@
 // read by the lane SRAM model (tb/sram_1p_256x64_model.sv)
 package pss_bench_pkg;
 
-  // march fault: bit 37 of word 0x5a reads inverted
+  // march faults: bit 37 of word 0x5a reads inverted, or reads 0 (stuck at 0)
   localparam logic [7:0] FAULT_ADDRESS = 8'h5a;
   localparam logic [63:0] FAULT_BITS = 64'd1 << 37;
 
@@ -12,6 +12,7 @@ package pss_bench_pkg;
   bit reset_released = 1'b0;
   bit sram_idle = 1'b0;
   bit sram_fault = 1'b0;
+  bit sram_stuck = 1'b0;
   int sram_errors = 0;
 
   function automatic void sram_error(string message);
@@ -579,6 +580,7 @@ module bogda_pss_tb;
     rst_n = word[24];
     pss_bench_pkg::sram_idle = word[25];
     pss_bench_pkg::sram_fault = word[26];
+    pss_bench_pkg::sram_stuck = word[27];
   endtask
 
   task automatic finish_run();

@@ -45,21 +45,24 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     .A_BIST_BM   (A_BIST_BM)
   );
 
-  // read fault from the bench
+  // read faults from the bench
   initial pss_bench_pkg::fault_model = 1'b1;
 
   wire       read_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
   wire       read_enable = A_BIST_EN ? (A_BIST_MEN && A_BIST_REN) : (A_MEN && A_REN);
   wire [7:0] read_address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
   reg        corrupt = 1'b0;
+  reg        stuck = 1'b0;
 
   always @(posedge read_clock) begin
     if (read_enable) begin
       corrupt <= pss_bench_pkg::sram_fault && read_address == pss_bench_pkg::FAULT_ADDRESS;
+      stuck <= pss_bench_pkg::sram_stuck && read_address == pss_bench_pkg::FAULT_ADDRESS;
     end
   end
 
-  assign A_DOUT = core_dout ^ (corrupt ? pss_bench_pkg::FAULT_BITS : 64'd0);
+  assign A_DOUT = (core_dout ^ (corrupt ? pss_bench_pkg::FAULT_BITS : 64'd0)) &
+                  ~(stuck ? pss_bench_pkg::FAULT_BITS : 64'd0);
 
   // while the bench marks every lane idle, no clock edge and no enable
   reg clocked = 1'b0;
