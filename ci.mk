@@ -1,5 +1,5 @@
 # continuous integration: every step runs, the summary line counts them
-CI_STEPS := ci-model ci-lane-function ci-top-function ci-lane-place ci-lane-early ci-top-early ci-floorplan ci-gating ci-fourstate
+CI_STEPS := ci-model ci-lane-function ci-top-function ci-lane-bench ci-lane-place ci-lane-early ci-top-early ci-floorplan ci-gating ci-fourstate
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -18,6 +18,10 @@ ci-lane-function:
 
 ci-top-function:
 	signoff run signoff/bogda_pss.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_function
+
+# the lane alone at 10 hypotheses, where the extra SAD words are in use
+ci-lane-bench:
+	OUT=build/ci/lane_bench tb/lane_bench.sh
 
 # the flow stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply
 ci-lane-place:

@@ -39,7 +39,11 @@ commit 973cebb, the same at the present commit). The top's is top-upd-2: its
 stages up to the reroute ran on the stage inputs of commit 7087ea9 (run
 top-upd-1), the touch-up and later stages on those of commit 2e4e439, the same
 at the present commit. Its sign-off, the own checks and the hand-off ran at
-commit 2e4e439, with only documents changed since. The rows marked (RTL) come
+commit 2e4e439. The RTL, constraints and flow have not changed since, and the
+tests have grown by a third BIST in the bist run and by the lane testbench.
+Sign-off's function checks (lock, design, bench, coverage and mutants) pass on
+the present tests at both levels, but its gate-level runs of the changed bist
+run have not been made at the top. The rows marked (RTL) come
 from the present RTL.
 
 | Target | Required | Measured | Run, check | State |
@@ -87,13 +91,15 @@ for `make pictures`. The sign-off tool
 counts as signed off.
 
     make ci                 # the test command (about 20 minutes): model tests, bench, coverage and mutants,
-                            # lane flow to global placement, early checks, floorplan, gating and four-state checks
+                            # the lane testbench at 10 hypotheses, lane flow to global placement, early checks,
+                            # floorplan, gating and four-state checks
     make signoff            # both levels to GDS, sign-off on the lane and the top, the hand-off, the own checks
     make signoff SIGNOFF_FLAGS=--release   # the same with sign-off's release bars (an open item fails)
     make layout             # both levels to GDS
     make handoff            # views, power and IR reports and a manifest under build/handoff (doc/integration.rst)
     make lane-place         # lane partition: synthesis, floorplan, placement
     python3 model/gen_cases.py   # regenerate tests/cases from the reference model
+    python3 model/gen_lane_cases.py   # regenerate tests/cases/lane_h10, the lane testbench's case
 
 `build/` holds every result and can be deleted. A stage runs again only when
 the content of its inputs changes, and stages repeat exactly at a fixed thread
@@ -104,7 +110,7 @@ count (NUM_THREADS, 8 by default).
 | doc/ | specification, interface, integration notes, verification plan, design review, release note |
 | rtl/ | SystemVerilog: package, wrappers (rtl/lib), lane (rtl/lane), top (rtl/top) |
 | model/ | bit-exact reference model, case generator, model tests |
-| tb/ | self-checking top-level testbench and its SRAM bench model |
+| tb/ | self-checking top-level testbench and its SRAM bench model, lane testbench at 10 hypotheses |
 | tests/cases/ | generated test cases, one folder per bench run; tests/cases/checks holds a bad input for each own check, on which that check must fail |
 | constraints/ | SDC by block and mode |
 | flow/ | Tcl flow: shared procedures, per-stage scripts, per-block setup, hand-off scripts |
@@ -121,7 +127,19 @@ Closed:
   full size (frozen at commit e9d211e, with the update-path repair of commit
   7087ea9), testbench passing every run at both levels with coverage and
   mutants (`make ci-top-function`: bench 16 of 16, mutants 28 of 30 and 19 of
-  20; lane sign-off: 27 of 30 and 17 of 20).
+  20; `make ci-lane-function`: bench 15 of 15, mutants 27 of 30 and 17 of 20).
+- Lane testbench (tb/pss_lane_tb.sv, `make ci-lane-bench`): `pss_lane` alone at
+  `HYP_PER_LANE` = 10, two frames and 72 cells with hypotheses 8 and 9 in the
+  extra SAD words, every sum, CLAMP and `sum_valid` cycle exact against the
+  reference model. It fails on all 72 cells when the SAD store reads the extra
+  word in phase 0 instead of phase 1
+  (tests/cases/checks/lane_bench_extract_phase.sh), and it also catches lane
+  mutant 92, which sign-off's mutants check, running only the top's testbench,
+  still counts as a survivor.
+- BIST under a stuck-at-0 bit: the bist run ends with a third BIST in which bit
+  37 of word 0x5A of every lane SRAM reads 0, which only the march's reads of
+  ones find. A march controller whose element counter counts down passes the
+  other two BISTs and fails this one.
 - Update path (runs/top_upd.rst): UPD now counts a copy that lands no later
   than the edge that accepts the cell's last pixel, and the ring reset reaches
   the clk side only through its own synchronizer, as a synchronous clear of the
@@ -191,9 +209,13 @@ Open:
 - No rebuild in a fresh clone has been made of top-upd-2, and `make signoff`
   as one command from an empty build folder was last run for release 1.0.
 - Surviving mutants of the last runs (doc/verification.rst): at the lane 6, 7,
-  20, 92, 97 and 105, and at the top 6 and 94, each with its equivalence
-  argument, and top mutant 18 (lane clock hold of 34 cycles), which the
-  specification's wording of the hold does not let a test catch.
+  20, 97 and 105, and at the top 6 and 94, each with its equivalence
+  argument, lane 92, which only the lane testbench catches, and top mutant 18
+  (lane clock hold of 34 cycles), which the specification's wording of the
+  hold does not let a test catch.
+- The lane testbench covers 10 hypotheses only. The sizes 6, 7 and 9, the
+  lane's BIST and scan ports, resets in mid-traffic and window bases above 2
+  are not tested at the lane alone.
 
 Known weaknesses, each with its figure in doc/integration.rst:
 
