@@ -201,8 +201,8 @@ Closed:
   checks, every figure equal to the runs of record. The comparison is in
   doc/release-1.0.rst (Reproduction).
 - Release 1.0: commit 5d4ab1f, tagged release-1.0 (doc/release-1.0.rst).
-- CI (`.ci/run`, which calls `make ci`) passed 9 of 9 in a fresh clone of
-  commit 2e4e439 with an empty HOME.
+- CI (`.ci/run`, which calls `make ci`) passed 10 of 10 in a fresh clone of
+  commit fe63812 with an empty HOME, in 17 minutes at 4 threads.
 
 Open:
 
