@@ -42,8 +42,9 @@ at the present commit. Its sign-off, the own checks and the hand-off ran at
 commit 2e4e439. The RTL, constraints and flow have not changed since, and the
 tests have grown by a third BIST in the bist run and by the lane testbench.
 Sign-off's function checks (lock, design, bench, coverage and mutants) pass on
-the present tests at both levels, but its gate-level runs of the changed bist
-run have not been made at the top. The rows marked (RTL) come
+the present tests at both levels, and the lane's whole sign-off passes at the
+present commit, but the top's gate-level runs of the changed bist run have not
+been made. The rows marked (RTL) come
 from the present RTL.
 
 | Target | Required | Measured | Run, check | State |
@@ -148,9 +149,11 @@ Closed:
   a lone and a held request's handshake, and sign-off's crossing entry for the
   synchronized ring reset is limited to that synchronizer (limited the same way,
   it failed on the earlier netlist at u_ring.ack).
-- Lane sign-off at commit de50af8, the lane built again from the stage inputs
-  of lane-antenna-1: SIGNOFF PASS, 29 passed, with every figure in
-  runs/signoff.csv unchanged (setup +0.0444 ns, hold +0.0344 ns).
+- Lane sign-off at commit c7658ae (`--record`), the lane built again from an
+  empty build folder on the stage inputs of lane-antenna-1 at 8 threads:
+  SIGNOFF PASS, 29 passed, with every figure in runs/signoff.csv unchanged
+  (setup +0.0444 ns, hold +0.0344 ns). Its gate-level runs (24 of 24) include
+  the bist run with the stuck-at-0 BIST.
 - Top sign-off of top-upd-2 at commit 2e4e439 (`--record`): SIGNOFF PASS,
   30 checks passed, setup +0.086 ns, hold +0.031 ns; with `--release` at
   commit 2f4f87c (documents changed since 2e4e439), SIGNOFF PASS, 31 passed,
@@ -208,6 +211,9 @@ Open:
 
 - No rebuild in a fresh clone has been made of top-upd-2, and `make signoff`
   as one command from an empty build folder was last run for release 1.0.
+- The top's sign-off and the flat BIST check (checks/bist_flat.sh, whose bist
+  run now holds a third march) have not run on the present tests, so the bist
+  run with the stuck-at-0 BIST has not been simulated on the top's netlists.
 - Surviving mutants of the last runs (doc/verification.rst): at the lane 6, 7,
   20, 97 and 105, and at the top 6 and 94, each with its equivalence
   argument, lane 92, which only the lane testbench catches, and top mutant 18
