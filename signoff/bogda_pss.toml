@@ -7,6 +7,11 @@ synth = "build/bogda_pss/1_synth.v"
 odb = "build/bogda_pss/6_hold.odb"
 gds = "build/bogda_pss/6_final.gds"
 
+# the kit's rules of space beside wide metal (M1.e, M1.f, Mn.e, Mn.f, TM2.bR), checked with every edge seen, since
+# the kit's deck reports no marker for them (checks/wide_space.drc)
+[decks]
+own = ["checks/wide_space.drc"]
+
 # the kit's own Liberty: the platform copy gives A_DOUT a max_capacitance without unit
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -94,7 +99,8 @@ to = ["u_ring.u_ring_clear_sync.meta"]
 reason = "the synchronized ring reset enters the clk domain only through this two-flop synchronizer, whose output clears the clk side of the handshake as a synchronous clear, so its assertion and its release both take effect on one clk edge and the copy strobe never changes between edges"
 
 # the chip's feed: five points per rail on TopMetal2 along the horizontal centerline, x = (2i + 1) W/10,
-# on each rail's strap nearest the centerline of the 6,486.72 x 1,081.08 um die
+# on each rail's strap nearest the centerline of the 6,486.72 x 1,081.08 um die, 5 um inside the strap's edge
+# nearest the centerline (VSS y = 511.54 to 531.54, VDD y = 536.54 to 556.54 um)
 [power]
 sources.VDD = [["TopMetal2", 648.672, 541.540], ["TopMetal2", 1946.016, 541.540], ["TopMetal2", 3243.360, 541.540], ["TopMetal2", 4540.704, 541.540], ["TopMetal2", 5838.048, 541.540]]
-sources.VSS = [["TopMetal2", 648.672, 529.540], ["TopMetal2", 1946.016, 529.540], ["TopMetal2", 3243.360, 529.540], ["TopMetal2", 4540.704, 529.540], ["TopMetal2", 5838.048, 529.540]]
+sources.VSS = [["TopMetal2", 648.672, 526.540], ["TopMetal2", 1946.016, 526.540], ["TopMetal2", 3243.360, 526.540], ["TopMetal2", 4540.704, 526.540], ["TopMetal2", 5838.048, 526.540]]

@@ -7,6 +7,11 @@ synth = "build/pss_lane/1_synth.v"
 odb = "build/pss_lane/6_antenna.odb"
 gds = "build/pss_lane/6_final.gds"
 
+# the kit's rules of space beside wide metal (M1.e, M1.f, Mn.e, Mn.f, TM2.bR), checked with every edge seen, since
+# the kit's deck reports no marker for them (checks/wide_space.drc)
+[decks]
+own = ["checks/wide_space.drc"]
+
 # the bench's model wraps the kit's behavioural core with a read fault and an idle check
 # the kit's own Liberty: the platform copy gives A_DOUT a max_capacitance without unit
 [[macro]]

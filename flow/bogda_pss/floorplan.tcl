@@ -123,12 +123,14 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# a VDD and VSS pair of TopMetal2 straps straddles the horizontal centerline, where the chip feeds the rails; 20 um
-# straps at 60 um stay under TopMetal2's 70% density limit
+# a VSS and VDD pair of TopMetal2 straps straddles the horizontal centerline, where the chip feeds the rails, with
+# the VDD strap's south edge 4 um below it; 20 um straps at 60 um stay under TopMetal2's 70% density limit, and the
+# pair's 5 um gap is the kit's space beside a TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR)
 set strap_width 20.0
 set strap_pitch 60.0
+set strap_spacing 5.0
 set middle [expr {$die_height / 2 - $core_south}]
-set strap_offset [expr {fmod($middle - 6.0 - $strap_width / 2, $strap_pitch)}]
+set strap_offset [expr {fmod($middle - 4.0 - $strap_spacing - $strap_width / 2, $strap_pitch)}]
 
 # the lanes' TopMetal1 pins stop 3 um short of the band's TopMetal1 straps, so a full-width strap there joins them for
 # one net only; the VDD strap slot over the lanes' north edge is kept clear and bridged pin by pin after pdngen
@@ -137,9 +139,9 @@ set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
 set lane_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "pss_lane" ? $inst : [continue]}}]
 set lane_north [expr {[tcl::mathfunc::max {*}[lmap inst $lane_insts {[$inst getBBox] yMax}]] / double($dbu)}]
-set vdd_south [expr {$core_south + $strap_offset + $strap_width / 2 + 2.0}]
+set vdd_south [expr {$core_south + $strap_offset + $strap_width / 2 + $strap_spacing}]
 set bridge_south [expr {$vdd_south + floor(($lane_north - $vdd_south) / $strap_pitch) * $strap_pitch}]
-set bridge_north [expr {$bridge_south + $strap_pitch - $strap_width - 4.0}]
+set bridge_north [expr {$bridge_south + $strap_pitch - $strap_width - 2 * $strap_spacing}]
 if {$lane_north - $bridge_south < 4.0 || $bridge_north - $lane_north < 20.0} {
     error "lane edge at $lane_north um too close to the bridge zone $bridge_south to $bridge_north um"
 }
@@ -149,7 +151,7 @@ set bridge_zone [odb::dbObstruction_create $block $topmetal2 0 [expr {round(($br
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 75.6 -offset 18.9
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing 2.0 -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
