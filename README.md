@@ -21,6 +21,16 @@ mended at commit 7c629cf, and a hold stage on the routed database was added at
 commit 2e4e439. The top's run of record, top-upd-2, gives SIGNOFF PASS
 (30 checks passed, and 31 with `--release`), and the 10 own checks pass on it.
 
+The GDS of top-upd-2 breaks the kit's rule TM2.bR (5 um of space beside a
+TopMetal2 line wider than 5 um over a parallel run of more than 50 um): its 20 um
+VSS and VDD supply straps lie 2 um apart in 16 pairs across the die. Sign-off's
+DRC did not show it, since the kit's deck checks that rule, and the other rules
+of space beside wide metal, in a way that reports no marker. The top's
+floorplan now leaves 5 um between the straps, and sign-off's DRC runs an own
+deck of those rules (checks/wide_space.drc) at both levels. The top has not
+been laid out again with the new floorplan, so the top's layout of record still
+holds the 16 markers (known issue `bogda_pss:drc:rule/TM2.bR`, below).
+
 Release 1.0 is commit 5d4ab1f (doc/release-1.0.rst), on the RTL before the
 update-path repair. At that commit both levels gave SIGNOFF PASS in recording
 and release runs, with 10 of 10 own checks, also in a fresh clone whose build
@@ -64,12 +74,13 @@ from the present RTL.
 | Top hold, every mode and corner | slack at least 0 | +0.031 ns | top-upd-2, sign-off | met |
 | Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 143.80 ps; port skew clk 0.299 ns, ring_clk 0.200 ns | top-upd-2, sign-off | met |
 | Top electrical limits | Liberty limits | worst SRAM input slew 0.590 ns (limit 0.595) | top-upd-2, sign-off | met |
-| Top DRC, LVS, antenna, routing, equivalence, RTL comparison, crossings | clean | clean (DRC 3,828 s) | top-upd-2, sign-off | met |
+| Top DRC, LVS, antenna, routing, equivalence, RTL comparison, crossings | clean | clean in sign-off's checks of the time (DRC 3,828 s); TM2.bR broken at the 16 supply strap pairs, which that DRC did not show | top-upd-2, sign-off | miss (bogda_pss:drc:rule/TM2.bR) |
+| Space beside wide metal (M1.e, M1.f, Mn.e, Mn.f, TM2.bR), own deck in sign-off's DRC | no marker | old floorplan script: 16 TM2.bR markers, one per strap pair, at the floorplan stage; present script: none. The deck has not run on a routed top or lane. | floorplan trial, checks/wide_space.drc | open |
 | Top static IR drop | 0.6% | VDD 0.416%, VSS 0.423% | top-upd-2, sign-off | met |
 | Top outline | at most 7,160,000 um2 | 6,486.72 x 1,081.08 um, 7,012,663 um2 | top-upd-2, sign-off | met |
 | Strip aspect | 6:1 | 6.00:1 | top-upd-2, checks/floorplan.tcl | met |
 | Channels between lanes | at most 25 um | 20.16 um | top-upd-2, checks/floorplan.tcl | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (31 with --release) | top-upd-2, sign-off | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (31 with --release), before the own deck of space beside wide metal joined its DRC, which TM2.bR fails on this layout | top-upd-2, sign-off | miss (bogda_pss:drc:rule/TM2.bR) |
 | Flat timing, both levels | slack at least 0 | setup +0.045 ns (func, slow), hold +0.031 ns (fast) | top-upd-2, checks/flat_timing.tcl | met |
 | Insertion delay, both levels | at most 4.6 ns | 4.496 ns (u_window/_1892_/CLK) | top-upd-2, checks/flat_timing.tcl | met |
 | Static IR drop, both levels at 1.25 times the workload | 2% | VDD 0.807%, VSS 0.817% (top 0.682% and 0.683%, lane 0.124% and 0.133%) | top-upd-2, make handoff (IR reports) | met |
@@ -116,7 +127,7 @@ count (NUM_THREADS, 8 by default).
 | constraints/ | SDC by block and mode |
 | flow/ | Tcl flow: shared procedures, per-stage scripts, per-block setup, hand-off scripts |
 | designs/, signoff/ | sign-off configurations; the locked limits are signoff/*.limits.toml |
-| checks/ | the project's own checks: floorplan and scan, clock gating, four-state, flat timing and insertion delay, power, scan shift, flat BIST, strict antenna ratios, hand-off views |
+| checks/ | the project's own checks: floorplan and scan, clock gating, four-state, flat timing and insertion delay, power, scan shift, flat BIST, strict antenna ratios, hand-off views; and checks/wide_space.drc, an own deck that sign-off's DRC runs at both levels |
 | ci/ | the top's black-box synthesis settings for CI's early check |
 | runs/ | run table, records and signoff.csv |
 
@@ -209,6 +220,15 @@ Closed:
 
 Open:
 
+- `bogda_pss:drc:rule/TM2.bR`: the GDS of top-upd-2, the top's layout of
+  record, has 16 gaps of 2 um between its 20 um VSS and VDD TopMetal2 straps
+  over the whole die width, where the kit asks for 5 um. The top's floorplan
+  script now leaves 5 um (flow/bogda_pss/floorplan.tcl; the VDD straps stay,
+  the VSS straps move 3 um south), but the top has not been laid out again with
+  it, and no top figure in this README comes from the new floorplan. The own
+  deck found the 16 markers at the floorplan stage of the old script and none at
+  that of the new one, both on a trial whose lane views came from the lane's
+  floorplan database, not from a routed lane.
 - No rebuild in a fresh clone has been made of top-upd-2, and `make signoff`
   as one command from an empty build folder was last run for release 1.0.
 - The top's sign-off and the flat BIST check (checks/bist_flat.sh, whose bist
@@ -225,6 +245,16 @@ Open:
 
 Known weaknesses, each with its figure in doc/integration.rst:
 
+- The kit's DRC deck checks the rules of space beside wide metal (M1.e, M1.f,
+  Mn.e and Mn.f, which sign-off runs, and TM2.bR) between a layer and that
+  layer's own wide part, where coincident edges shield every facing pair: it
+  gives no marker even for two 20 um TopMetal2 lines 2 um apart over 200 um.
+  checks/wide_space.drc checks them with every edge seen, as an own deck of
+  sign-off's DRC (items `own/wide_space/RULE`);
+  tests/cases/checks/wide_space_strap_pair.sh is its bad input. The routers
+  keep Metal1 to Metal5 apart by the technology LEF's spacing tables, which
+  hold M1.e, M1.f, Mn.e and Mn.f, but the LEF gives TopMetal2 a plain 2 um
+  space, so nothing in the flow but this deck sees TM2.bR.
 - Setup margins: lane +0.044 ns, top +0.086 ns, flat +0.045 ns; hold
   +0.031 to +0.034 ns at the fast corner. The top's clk port skew is
   0.299 ns against 0.5 ns at the slow corner. The top's clock pin slew is
