@@ -216,7 +216,7 @@ Closed:
   doc/release-1.0.rst (Reproduction).
 - Release 1.0: commit 5d4ab1f, tagged release-1.0 (doc/release-1.0.rst).
 - CI (`.ci/run`, which calls `make ci`) passed 10 of 10 in a fresh clone of
-  commit fe63812 with an empty HOME, in 17 minutes at 4 threads.
+  commit 573943e with an empty HOME, in 13 minutes at 4 threads.
 
 Open:
 
