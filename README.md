@@ -68,14 +68,14 @@ from the present RTL.
 | Lane clock-pin slew, port skew | 150 ps at typical, 0.5 ns | 136.51 ps, 0.381 ns | lane-antenna-1, sign-off | met |
 | Lane electrical limits | Liberty limits | worst SRAM input slew 0.570 ns (limit 0.595) | lane-antenna-1, sign-off | met |
 | Lane static IR drop | 1.0% | VDD 0.072%, VSS 0.078% | lane-antenna-1, sign-off | met |
-| Lane DRC, LVS, antenna, equivalence | clean | clean | lane-antenna-1, sign-off | met |
+| Lane DRC, LVS, antenna, equivalence | clean | clean; the own deck of space beside wide metal ran its 11 rules with no marker (commit 2d574b4) | lane-antenna-1, sign-off | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (30 with --release) | lane-antenna-1, sign-off | met |
 | Top setup, slow corner, 140 MHz | slack at least 0 | +0.086 ns | top-upd-2, sign-off | met |
 | Top hold, every mode and corner | slack at least 0 | +0.031 ns | top-upd-2, sign-off | met |
 | Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 143.80 ps; port skew clk 0.299 ns, ring_clk 0.200 ns | top-upd-2, sign-off | met |
 | Top electrical limits | Liberty limits | worst SRAM input slew 0.590 ns (limit 0.595) | top-upd-2, sign-off | met |
 | Top DRC, LVS, antenna, routing, equivalence, RTL comparison, crossings | clean | clean in sign-off's checks of the time (DRC 3,828 s); TM2.bR broken at the 16 supply strap pairs, which that DRC did not show | top-upd-2, sign-off | miss (bogda_pss:drc:rule/TM2.bR) |
-| Space beside wide metal (M1.e, M1.f, Mn.e, Mn.f, TM2.bR), own deck in sign-off's DRC | no marker | old floorplan script: 16 TM2.bR markers, one per strap pair, at the floorplan stage; present script: none. The deck has not run on a routed top or lane. | floorplan trial, checks/wide_space.drc | open |
+| Space beside wide metal (M1.e, M1.f, Mn.e, Mn.f, TM2.bR), own deck in sign-off's DRC | no marker | lane: none (lane-antenna-1, sign-off at commit 2d574b4); top: 16 TM2.bR markers, one per strap pair, at the floorplan stage of the old script, none at that of the present one; not yet run on a routed top | lane-antenna-1, sign-off; floorplan trial | met at the lane, open at the top |
 | Top static IR drop | 0.6% | VDD 0.416%, VSS 0.423% | top-upd-2, sign-off | met |
 | Top outline | at most 7,160,000 um2 | 6,486.72 x 1,081.08 um, 7,012,663 um2 | top-upd-2, sign-off | met |
 | Strip aspect | 6:1 | 6.00:1 | top-upd-2, checks/floorplan.tcl | met |
@@ -160,11 +160,13 @@ Closed:
   a lone and a held request's handshake, and sign-off's crossing entry for the
   synchronized ring reset is limited to that synchronizer (limited the same way,
   it failed on the earlier netlist at u_ring.ack).
-- Lane sign-off at commit c7658ae (`--record`), the lane built again from an
-  empty build folder on the stage inputs of lane-antenna-1 at 8 threads:
-  SIGNOFF PASS, 29 passed, with every figure in runs/signoff.csv unchanged
-  (setup +0.0444 ns, hold +0.0344 ns). Its gate-level runs (24 of 24) include
-  the bist run with the stuck-at-0 BIST.
+- Lane sign-off at commit 2d574b4 (`--record`), the lane built again from an
+  empty build folder on the stage inputs of lane-antenna-1 at 8 threads (2 h 03
+  min on this machine): SIGNOFF PASS, 29 passed, with every figure in
+  runs/signoff.csv unchanged (setup +0.0444 ns, hold +0.0344 ns). Its DRC ran
+  the own deck of space beside wide metal (own/wide_space: 11 rules, no
+  marker), and its gate-level runs (24 of 24) include the bist run with the
+  stuck-at-0 BIST.
 - Top sign-off of top-upd-2 at commit 2e4e439 (`--record`): SIGNOFF PASS,
   30 checks passed, setup +0.086 ns, hold +0.031 ns; with `--release` at
   commit 2f4f87c (documents changed since 2e4e439), SIGNOFF PASS, 31 passed,
