@@ -161,7 +161,7 @@ Closed:
   synchronized ring reset is limited to that synchronizer (limited the same way,
   it failed on the earlier netlist at u_ring.ack).
 - Lane sign-off at commit 2d574b4 (`--record`), the lane built again from an
-  empty build folder on the stage inputs of lane-antenna-1 at 8 threads (2 h 03
+  empty build folder on the stage inputs of lane-antenna-1 at 8 threads (2 h 04
   min on this machine): SIGNOFF PASS, 29 passed, with every figure in
   runs/signoff.csv unchanged (setup +0.0444 ns, hold +0.0344 ns). Its DRC ran
   the own deck of space beside wide metal (own/wide_space: 11 rules, no
