@@ -61,11 +61,13 @@ top-antenna-trial          973cebb  antenna       n/a       n/a       n/a       
 top-antenna-1              6635c0c  antenna       +0.10     0.00      +0.03      0         0    30,516          723,196
 top-upd-1                  7087ea9  antenna       +0.10     0.00      +0.03      0         0    n/a             n/a
 top-upd-2                  2e4e439  hold          +0.086    0.00      +0.031     0         0    31,698          741,846
+top-tm2-1 (failed)         573943e  antenna       n/a       n/a       n/a        0         0    31,519 (ECO)    n/a
 =========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
 top_groute_2.rst, lane_eco_3.rst, top_route_1.rst, top_eco_1.rst, top_eco_2.rst, lane_touch.rst, top_rebuild.rst,
-top_route_7.rst, top_eco_6.rst, top_reroute.rst, lane_recover.rst, top_closure.rst, antenna.rst, top_upd.rst.
+top_route_7.rst, top_eco_6.rst, top_reroute.rst, lane_recover.rst, top_closure.rst, antenna.rst, top_upd.rst,
+top_tm2.rst.
 
 lane-eco-5 and lane-eco-6 slack is sign-off's own (signoff run on each; lane-eco-6 is the run of
 record in runs/signoff.csv). top-route-1 slack is on global routes, before extraction; top-route-3 slack is

@@ -1,0 +1,87 @@
+Supply strap gap of 5 um on TopMetal2: run top-tm2-1
+====================================================
+
+Cause
+-----
+
+The top's floorplan laid its 20 um ``VSS`` and ``VDD`` TopMetal2 straps 2 um apart, in 16 pairs over the whole
+die width. The kit's TM2.bR asks for 5 um of space beside a TopMetal2 line wider than 5 um over a parallel run of
+more than 50 um. The technology LEF gives TopMetal2 a plain 2 um space, so neither pdngen nor the router saw the
+rule, and the kit's DRC deck, which sign-off runs, checks it (as it does M1.e, M1.f, Mn.e and Mn.f) between the
+layer and the layer's own wide part. There the coincident edges of the two inputs shield every pair of facing
+edges, and the deck gave no marker even for two 20 um lines 2 um apart over 200 um (tried on small layouts with
+``run_drc.py --table=topmetal2``).
+
+Changes (commit 573943e)
+------------------------
+
+* flow/bogda_pss/floorplan.tcl: the pair's gap is 5 um. The ``VDD`` straps keep their place (south edges at
+  56.54 + 60 k um) and the ``VSS`` straps lie 3 um further south (31.54 + 60 k). The bridge zone over the lanes'
+  north edge (782.46 um) runs from 776.54 to 806.54 um, 30 um in place of 36.
+* checks/wide_space.drc, an own deck that sign-off's DRC runs at both levels (``decks.own``): the five rules with
+  every edge seen, with the figures of the kit's rule table. tests/cases/checks/wide_space_strap_pair.sh is its
+  bad input: the 2 um strap pair gives one TM2.bR marker, a 0.5 um Metal1 line 0.20 um from a 0.16 um line over
+  5 um one M1.e marker, and the 5 um pair and a 2 um pair over 40 um none.
+* The sign-off feed points of ``VSS`` lie at y = 526.54 um, 5 um inside the edge nearest the centerline of the
+  ``VSS`` strap (511.54 to 531.54 um).
+
+Floorplan trial
+---------------
+
+The top was taken to its floorplan in a scratch checkout, on lane views written from the lane's floorplan database
+(not a routed lane), with the floorplan's check of constrained endpoints left out, since those views have no arcs
+for the scan ports. Streamed with the lane left empty:
+
+================================  =================================  ===================================
+Floorplan                         checks/wide_space.drc              sign-off drc with the own deck
+================================  =================================  ===================================
+old script (2 um gap)             16 TM2.bR markers, one per pair    fail own/wide_space/TM2.bR, 16 markers
+                                                                     at x = 3243.36 um
+present script (5 um gap)         no marker                          not run
+================================  =================================  ===================================
+
+The other items of that sign-off run failed as expected on the trial (the lane's layout was absent and the cells
+unplaced), and are not figures of the design.
+
+Lane
+----
+
+The lane was built again from an empty build folder on the stage inputs of lane-antenna-1 at 8 threads, in
+2 h 04 min of stage time on this machine. ``signoff run signoff/pss_lane.toml --record`` at commit 2d574b4: SIGNOFF
+PASS, 29 passed, every figure in runs/signoff.csv unchanged (setup +0.044412 ns, hold +0.034398 ns). Its drc ran
+the own deck: ``own/wide_space``, 11 rules, no marker.
+
+Top: top-tm2-1
+--------------
+
+``make top-final`` at 8 threads on the stage inputs of commit 573943e (the flow and constraints are the same at
+the later commits), on the rebuilt lane's views:
+
+================  ==============  =====================================================================
+Stage             Time (s)        Note
+================  ==============  =====================================================================
+1_synth           15
+2_floorplan       5
+3_1_global_place  253
+3_place           24
+4_cts             63
+5_1_global_route  113
+5_route           1,838           0 violations
+6_final           4,569           31,519 cells (top-upd-1: 31,613), so the layout is not top-upd-2's
+6_reroute         951             16 diodes beside gates near the antenna limit
+6_touch           792             41 hold cells shortened, 456 nets routed again
+6_antenna         1,161, failed   see below
+================  ==============  =====================================================================
+
+Stage 6_antenna's strict deck (checks/antenna_strict.sh) flagged 10 gates in the GDS of 6_touch, against two in
+top-upd-2. Among them are ``u_select/hold12115/A`` on ``sum_data[34]`` (ratio 673.93), gates at (4704.14, 839.75)
+(329.72), (4640.78, 838.15) (308.73) and (2683.06, 975.92) (200.97) um, and a gate inside the delay line's SRAM
+``u_window/u_delay_line/u_macro`` at (2406.81, 990.10) um (224.90). The stage repairs a gate of the top and a gate
+of a lane behind a lane pin, but it has no repair for a gate inside the kit's SRAM, and it stopped there:
+
+::
+
+    Error: antenna.tcl, 160 antenna: flagged gate at 2406.875 988.567 um inside u_window/u_delay_line/u_macro,
+    whose database is not given
+
+The top therefore has no layout of the new floorplan past 6_touch, and no sign-off of it has run.

@@ -27,9 +27,12 @@ VSS and VDD supply straps lie 2 um apart in 16 pairs across the die. Sign-off's
 DRC did not show it, since the kit's deck checks that rule, and the other rules
 of space beside wide metal, in a way that reports no marker. The top's
 floorplan now leaves 5 um between the straps, and sign-off's DRC runs an own
-deck of those rules (checks/wide_space.drc) at both levels. The top has not
-been laid out again with the new floorplan, so the top's layout of record still
-holds the 16 markers (known issue `bogda_pss:drc:rule/TM2.bR`, below).
+deck of those rules (checks/wide_space.drc) at both levels. The lane passes it.
+The top's first layout with the new floorplan, top-tm2-1 (runs/top_tm2.rst),
+stopped at stage 6_antenna: the strict antenna deck flagged 10 gates, one of
+them inside the delay line's SRAM, for which the stage has no repair. The top's
+layout of record is therefore still top-upd-2, with the 16 markers (known issue
+`bogda_pss:drc:rule/TM2.bR`, below).
 
 Release 1.0 is commit 5d4ab1f (doc/release-1.0.rst), on the RTL before the
 update-path repair. At that commit both levels gave SIGNOFF PASS in recording
@@ -226,11 +229,19 @@ Open:
   record, has 16 gaps of 2 um between its 20 um VSS and VDD TopMetal2 straps
   over the whole die width, where the kit asks for 5 um. The top's floorplan
   script now leaves 5 um (flow/bogda_pss/floorplan.tcl; the VDD straps stay,
-  the VSS straps move 3 um south), but the top has not been laid out again with
-  it, and no top figure in this README comes from the new floorplan. The own
-  deck found the 16 markers at the floorplan stage of the old script and none at
-  that of the new one, both on a trial whose lane views came from the lane's
-  floorplan database, not from a routed lane.
+  the VSS straps move 3 um south), but no top layout with it has reached
+  sign-off, and no top figure in this README comes from the new floorplan. The
+  own deck found the 16 markers at the floorplan stage of the old script and
+  none at that of the new one, both on a trial whose lane views came from the
+  lane's floorplan database, not from a routed lane.
+- top-tm2-1, the top laid out from synthesis with the new floorplan at commit
+  573943e's stage inputs, ran to stage 6_touch and failed in 6_antenna
+  (runs/top_tm2.rst). Its strict antenna deck flagged 10 gates (top-upd-2: 2),
+  among them u_select/hold12115/A on sum_data[34] at a ratio of 673.93 and a
+  gate inside the delay line's SRAM at 224.90; the stage repairs top gates and
+  lane gates behind a lane pin, but has no repair for a gate inside the kit's
+  SRAM, and stopped. Its layout is not top-upd-2's (31,519 cells after the ECO
+  against 31,613 in top-upd-1), so none of top-upd-2's figures carries over.
 - No rebuild in a fresh clone has been made of top-upd-2, and `make signoff`
   as one command from an empty build folder was last run for release 1.0.
 - The top's sign-off and the flat BIST check (checks/bist_flat.sh, whose bist
