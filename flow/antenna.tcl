@@ -1,7 +1,8 @@
 # Antenna repair from the strict deck, run by flow/antenna.sh in two sessions:
 #   MODE=def: the DEF of stage FROM, which antenna.sh streams to GDS and gives to checks/antenna_strict.sh
 #   MODE=fix: each gate that the deck flags gets a diode beside it, or, for a gate inside a hardened lane, a buffer
-#   beside the lane pin, so that the top's part of the net becomes short; routed as an ECO, saved as 6_antenna
+#   beside the lane pin, so that the top's part of the net becomes short, or, for a gate inside one of the kit's
+#   SRAMs, a diode beside the SRAM's nearest input pin; routed as an ECO, saved as 6_antenna
 # OpenROAD's checker sees neither a gate inside a hardened lane nor a piece of a net that reaches its driver or
 # diode only through a higher metal, and such gates broke the deck's ratio of 200 in run top-closure-2: 231.74 at a
 # lane input whose top route ran 105 um of Metal2 before a via up to its diode and driver (the rows keep 7.56 um
@@ -121,7 +122,17 @@ foreach marker $markers {
     if {$inst eq ""} {
         error "antenna: no instance at $x $y um for a flagged gate ($ratio)"
     }
-    if {[[$inst getMaster] isBlock]} {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        # a gate inside one of the kit's SRAMs, whose inputs lie on its edge: a diode just outside the edge at the
+        # input pin nearest to the gate, on the net of that pin
+        set pin [gate_pin $inst $px $py]
+        if {$pin eq ""} {
+            error "antenna: [$inst getName] at $x $y um has no connected input"
+        }
+        set net [$pin getNet]
+        dict set fixes [$net getName] [concat [list add_diode $net] [beside_edge [$inst getBBox] [$pin getBBox]]]
+        puts [format "antenna: %s/%s (gate inside the SRAM, %.2f) on %s" [$inst getName] [[$pin getMTerm] getName] $ratio [$net getName]]
+    } elseif {[[$inst getMaster] isBlock]} {
         # a lane's gate on a net across its edge: the diode goes at the lane pin, on the top's net
         if {$lane_block eq "" || [[$inst getMaster] getName] ne [$lane_block getName]} {
             error "antenna: flagged gate at $x $y um inside [$inst getName], whose database is not given"

@@ -242,6 +242,10 @@ Open:
   lane gates behind a lane pin, but has no repair for a gate inside the kit's
   SRAM, and stopped. Its layout is not top-upd-2's (31,519 cells after the ECO
   against 31,613 in top-upd-1), so none of top-upd-2's figures carries over.
+  Stage 6_antenna now puts a diode just outside a kit SRAM's edge at the input
+  pin nearest to such a gate (flow/antenna.tcl; here the delay line's B_ADDR[7],
+  whose net OpenROAD's own checker read at 199.17 of 200). That repair has not
+  yet run to the end of a stage, and the strict deck has not judged it.
 - No rebuild in a fresh clone has been made of top-upd-2, and `make signoff`
   as one command from an empty build folder was last run for release 1.0.
 - The top's sign-off and the flat BIST check (checks/bist_flat.sh, whose bist
