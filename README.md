@@ -243,9 +243,12 @@ Open:
   SRAM, and stopped. Its layout is not top-upd-2's (31,519 cells after the ECO
   against 31,613 in top-upd-1), so none of top-upd-2's figures carries over.
   Stage 6_antenna now puts a diode just outside a kit SRAM's edge at the input
-  pin nearest to such a gate (flow/antenna.tcl; here the delay line's B_ADDR[7],
-  whose net OpenROAD's own checker read at 199.17 of 200). That repair has not
-  yet run to the end of a stage, and the strict deck has not judged it.
+  pin nearest to such a gate (flow/antenna.tcl). Run again from 6_antenna, the
+  stage took B_ADDR[2] as that pin and placed five diodes, on sum_data[34],
+  [265] and [301], on a ring_clk leaf net and on the net of B_ADDR[2]. Whether
+  B_ADDR[2] is the flagged gate's net is not shown (OpenROAD's own checker had
+  read B_ADDR[7] at 199.17 of 200); the strict deck has not yet judged the
+  repaired layout.
 - No rebuild in a fresh clone has been made of top-upd-2, and `make signoff`
   as one command from an empty build folder was last run for release 1.0.
 - The top's sign-off and the flat BIST check (checks/bist_flat.sh, whose bist
