@@ -85,3 +85,39 @@ of a lane behind a lane pin, but it has no repair for a gate inside the kit's SR
     whose database is not given
 
 The top therefore has no layout of the new floorplan past 6_touch, and no sign-off of it has run.
+
+top-tm2-2
+~~~~~~~~~
+
+top-tm2-2 keeps the stages of top-tm2-1 up to 6_touch and runs 6_antenna and the later ones again at commit
+489a86c, whose 6_antenna puts a diode just outside a kit SRAM's edge at the input pin nearest to a flagged gate
+inside it. The lane's 6_antenna ran again, since its script changed, and gave the same database, so that no
+later lane stage ran.
+
+* 6_antenna (1,572 s) placed five diodes: on ``sum_data[34]``, ``[265]`` and ``[301]`` beside
+  ``u_select/hold12115``, ``hold13217`` and ``hold12952``, on the ``ring_clk`` leaf net of ``u_ring/_0728_/CLK``
+  (200.97), and on the net of the SRAM's ``B_ADDR[2]``, the pin nearest to the gate inside it.
+* 6_hold padded ``u_window/u_delay_line/_12_/SCD`` (0.024 to 0.098 ns at the fast corner). The flow's timing
+  (6_timing) read setup +0.09 ns and hold +0.03 ns.
+* ``make check-antenna-top`` on its GDS failed: the gate inside the SRAM at (2406.81, 990.10) um kept its ratio of
+  224.90, on Metal3 and up, and the other four were gone. ``B_ADDR[2]`` (x = 2,406.98 um) is the nearest pin,
+  but the gate is not on its net; OpenROAD's checker had read ``B_ADDR[7]`` (x = 2,405.45 um) at 199.17 of 200.
+  The nearest pin is therefore not a safe guide to the net of a gate inside the SRAM.
+
+Own checks on the sign-off netlists of top-tm2-2 and lane-antenna-1, each by its ``make`` target:
+
+=======================  ======  ==========================================================================
+Check                    Result  Figure
+=======================  ======  ==========================================================================
+check-floorplan-top      PASS    12 checks
+check-floorplan-lane     PASS
+check-gating             PASS    93.5% of flops gated
+check-fourstate          PASS    control outputs known after reset
+check-flat-timing        PASS    func slow setup +0.045 ns, hold +0.034 ns fast; insertion delay 4.463 ns
+check-scan-shift         PASS    16 chains, longest 1,519 flops
+check-bist-flat          PASS    all nine SRAMs pass
+check-antenna-top        FAIL    one gate inside the delay line's SRAM at 224.90 (10 markers, Metal3 to
+                                 TopMetal2, two polygons)
+=======================  ======  ==========================================================================
+
+check-power and check-views had not run when these figures were taken, and the hand-off was not made.

@@ -243,12 +243,23 @@ Open:
   SRAM, and stopped. Its layout is not top-upd-2's (31,519 cells after the ECO
   against 31,613 in top-upd-1), so none of top-upd-2's figures carries over.
   Stage 6_antenna now puts a diode just outside a kit SRAM's edge at the input
-  pin nearest to such a gate (flow/antenna.tcl). Run again from 6_antenna, the
-  stage took B_ADDR[2] as that pin and placed five diodes, on sum_data[34],
-  [265] and [301], on a ring_clk leaf net and on the net of B_ADDR[2]. Whether
-  B_ADDR[2] is the flagged gate's net is not shown (OpenROAD's own checker had
-  read B_ADDR[7] at 199.17 of 200); the strict deck has not yet judged the
-  repaired layout.
+  pin nearest to such a gate (flow/antenna.tcl).
+- top-tm2-2 (runs/top_tm2.rst) ran 6_antenna and the later stages again with
+  it at commit 489a86c: five diodes, flow timing setup +0.09 ns and hold
+  +0.03 ns. It is not signed off:
+  - sign-off at commit 84d366b (`--record`): electrical fails at the slow
+    corner in every mode, the delay line SRAM's A_DIN[5] seeing 0.618 ns of
+    slew against its 0.5952 ns limit (top-upd-2: 0.5903 ns at A_BIST_DIN[7]);
+    the other checks reported so far pass, and drc had not ended when this
+    was written;
+  - the strict antenna deck (`make check-antenna-top`) still flags the gate
+    inside the delay line's SRAM at 224.90: the stage's diode went on the net
+    of B_ADDR[2], the nearest pin, while OpenROAD's checker had read B_ADDR[7]
+    at 199.17 of 200, so the nearest pin is not that gate's net;
+  - own checks floorplan (both levels), gating, four-state, flat timing
+    (setup +0.045 ns, hold +0.034 ns, insertion delay 4.463 ns), scan shift
+    and flat BIST pass on its netlists; power, views and the hand-off have not
+    run.
 - No rebuild in a fresh clone has been made of top-upd-2, and `make signoff`
   as one command from an empty build folder was last run for release 1.0.
 - The top's sign-off and the flat BIST check (checks/bist_flat.sh, whose bist
