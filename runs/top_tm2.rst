@@ -118,6 +118,12 @@ check-scan-shift         PASS    16 chains, longest 1,519 flops
 check-bist-flat          PASS    all nine SRAMs pass
 check-antenna-top        FAIL    one gate inside the delay line's SRAM at 224.90 (10 markers, Metal3 to
                                  TopMetal2, two polygons)
+check-power              PASS    idle 5.2%, partial load 60.9% of full load
 =======================  ======  ==========================================================================
 
-check-power and check-views had not run when these figures were taken, and the hand-off was not made.
+check-views had not run when these figures were taken, and the hand-off was not made.
+
+Sign-off of top-tm2-2 (``signoff run signoff/bogda_pss.toml --record`` at commit 84d366b) fails electrical: at the
+slow corner in every mode, the delay line SRAM's ``A_DIN[5]`` sees 0.618 ns of slew against its 0.5952 ns limit.
+Its own deck of space beside wide metal (checks/wide_space.drc) gave no marker for any of its 11 rules, TM2.bR
+included. The kit's deck was still running when this was written.
