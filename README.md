@@ -32,7 +32,11 @@ The top's first layout with the new floorplan, top-tm2-1 (runs/top_tm2.rst),
 stopped at stage 6_antenna: the strict antenna deck flagged 10 gates, one of
 them inside the delay line's SRAM, for which the stage has no repair. The top's
 layout of record is therefore still top-upd-2, with the 16 markers (known issue
-`bogda_pss:drc:rule/TM2.bR`, below).
+`bogda_pss:drc:rule/TM2.bR`, below). A second run, top-tm2-2, with a diode for
+such a gate, reached GDS and no wide-space marker, but fails sign-off's
+electrical check on a delay line SRAM input slew, and the strict deck still
+flags the SRAM's gate (doc/images/bogda_pss_tm2_2_layout.png, drawn by its
+report stage, flow/final.tcl).
 
 Release 1.0 is commit 5d4ab1f (doc/release-1.0.rst), on the RTL before the
 update-path repair. At that commit both levels gave SIGNOFF PASS in recording
