@@ -82,7 +82,7 @@ from the present RTL.
 | Top clock-pin slew and port skew | 150 ps at typical; clk 0.5 ns, ring_clk 1.5 ns | 143.80 ps; port skew clk 0.299 ns, ring_clk 0.200 ns | top-upd-2, sign-off | met |
 | Top electrical limits | Liberty limits | worst SRAM input slew 0.590 ns (limit 0.595) | top-upd-2, sign-off | met |
 | Top DRC, LVS, antenna, routing, equivalence, RTL comparison, crossings | clean | clean in sign-off's checks of the time (DRC 3,828 s); TM2.bR broken at the 16 supply strap pairs, which that DRC did not show | top-upd-2, sign-off | miss (bogda_pss:drc:rule/TM2.bR) |
-| Space beside wide metal (M1.e, M1.f, Mn.e, Mn.f, TM2.bR), own deck in sign-off's DRC | no marker | lane: none (lane-antenna-1, sign-off at commit 2d574b4); top-upd-2's floorplan script: 16 TM2.bR markers, one per strap pair (floorplan trial); top-tm2-2 (5 um gaps): none, in sign-off's drc at commit 84d366b | lane-antenna-1, top-tm2-2, sign-off | met at the lane and in top-tm2-2, which is not signed off |
+| Space beside wide metal (M1.e, M1.f, Mn.e, Mn.f, TM2.bR), own deck in sign-off's DRC | no marker | lane: none (lane-antenna-1, sign-off at commit 2d574b4); top-upd-2's floorplan script: 16 TM2.bR markers, one per strap pair (floorplan trial); top-tm2-2 (5 um gaps): none, in sign-off's drc at commit 84d366b | lane-antenna-1, top-tm2-2, sign-off | met at the lane and in top-tm2-2 (sign-off drc passed), which fails sign-off's electrical check |
 | Top static IR drop | 0.6% | VDD 0.416%, VSS 0.423% | top-upd-2, sign-off | met |
 | Top outline | at most 7,160,000 um2 | 6,486.72 x 1,081.08 um, 7,012,663 um2 | top-upd-2, sign-off | met |
 | Strip aspect | 6:1 | 6.00:1 | top-upd-2, checks/floorplan.tcl | met |
@@ -254,10 +254,10 @@ Open:
   - sign-off at commit 84d366b (`--record`): electrical fails at the slow
     corner in every mode, the delay line SRAM's A_DIN[5] seeing 0.618 ns of
     slew against its 0.5952 ns limit (top-upd-2: 0.5903 ns at A_BIST_DIN[7]);
-    the other checks reported so far pass. Its drc had not ended when this
-    was written, but its own deck had: checks/wide_space.drc gave no marker
-    for any of its 11 rules, TM2.bR included, on top-tm2-2's GDS
-    (build/signoff/bogda_pss/drc/own0.log);
+    SIGNOFF FAIL with 29 passed and electrical failed. Its drc passed (3,736
+    s), the own deck of space beside wide metal with no marker for any of its
+    11 rules, TM2.bR included; setup +0.093 ns, hold +0.034 ns. Since the run
+    is not signed off, runs/signoff.csv keeps top-upd-2's figures;
   - the strict antenna deck (`make check-antenna-top`) still flags the gate
     inside the delay line's SRAM at 224.90: the stage's diode went on the net
     of B_ADDR[2], the nearest pin, while OpenROAD's checker had read B_ADDR[7]
