@@ -55,7 +55,7 @@ SRAM_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_
 
 # $(call antenna_stage,from stage,macro gds files,macro lef files,more environment): the strict antenna deck over
 # the stage's GDS and a diode or buffer at each flagged gate, as stage 6_antenna (flow/antenna.sh)
-ANTENNA_TCL := flow/antenna.sh flow/antenna.tcl flow/lib/antenna_markers.py flow/lib/touch.tcl flow/stream.py checks/antenna_strict.sh
+ANTENNA_TCL := flow/antenna.sh flow/antenna.tcl flow/lib/antenna_markers.py flow/lib/antenna_pin.py flow/lib/touch.tcl flow/stream.py checks/antenna_strict.sh
 antenna_stage = env PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) SRAM_EMPTY='$(SRAM_EMPTY)' $(4) bash flow/antenna.sh $(1) --gds $(2) --lef $(3)
 
 .PHONY: synth floorplan global-place place cts route final views layout handoff

@@ -2,7 +2,7 @@
 #   MODE=def: the DEF of stage FROM, which antenna.sh streams to GDS and gives to checks/antenna_strict.sh
 #   MODE=fix: each gate that the deck flags gets a diode beside it, or, for a gate inside a hardened lane, a buffer
 #   beside the lane pin, so that the top's part of the net becomes short, or, for a gate inside one of the kit's
-#   SRAMs, a diode beside the SRAM's nearest input pin; routed as an ECO, saved as 6_antenna
+#   SRAMs, a diode beside the SRAM input pin that the layout joins to the gate; routed as an ECO, saved as 6_antenna
 # OpenROAD's checker sees neither a gate inside a hardened lane nor a piece of a net that reaches its driver or
 # diode only through a higher metal, and such gates broke the deck's ratio of 200 in run top-closure-2: 231.74 at a
 # lane input whose top route ran 105 um of Metal2 before a via up to its diode and driver (the rows keep 7.56 um
@@ -28,7 +28,7 @@ if {$::env(MODE) eq "def"} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# input pin of inst nearest to the flagged gate at x y (um), and its net
+# input pin of inst nearest to the flagged gate at x y (database units)
 proc gate_pin {inst x y} {
     set best ""
     set best_distance 1e30
@@ -42,6 +42,27 @@ proc gate_pin {inst x y} {
         }
     }
     return $best
+}
+
+# input pin of a macro inst that the layout joins to the flagged gate at x y (um): the labels on the gate's net in
+# the GDS that the deck read, inside the macro's outline and 2 um around it, that name a connected input of inst
+proc traced_pin {inst x y} {
+    global work from design dbu
+    set box [$inst getBBox]
+    set window [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sign {-1 -1 1 1} {
+        format %.3f [expr {$value / double($dbu) + 2.0 * $sign}]}]
+    set labels [exec $::env(PYTHON_EXE) flow/lib/antenna_pin.py $work/$from.gds $design $x $y {*}$window]
+    set pins {}
+    foreach label [split [string trim $labels] "\n"] {
+        set iterm [$inst findITerm $label]
+        if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pins $iterm
+        }
+    }
+    if {[llength $pins] != 1} {
+        error "antenna: the gate at $x $y um in [$inst getName] is on [llength $pins] connected inputs (labels: $labels)"
+    }
+    return [lindex $pins 0]
 }
 
 # instance of block whose outline holds x y (database units), skipping fill and diodes
@@ -124,11 +145,8 @@ foreach marker $markers {
     }
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
         # a gate inside one of the kit's SRAMs, whose inputs lie on its edge: a diode just outside the edge at the
-        # input pin nearest to the gate, on the net of that pin
-        set pin [gate_pin $inst $px $py]
-        if {$pin eq ""} {
-            error "antenna: [$inst getName] at $x $y um has no connected input"
-        }
+        # input pin that the SRAM's own wiring joins to the gate, traced in the stage's GDS (flow/lib/antenna_pin.py)
+        set pin [traced_pin $inst $x $y]
         set net [$pin getNet]
         dict set fixes [$net getName] [concat [list add_diode $net] [beside_edge [$inst getBBox] [$pin getBBox]]]
         puts [format "antenna: %s/%s (gate inside the SRAM, %.2f) on %s" [$inst getName] [[$pin getMTerm] getName] $ratio [$net getName]]

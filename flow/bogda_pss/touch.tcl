@@ -34,6 +34,34 @@ proc sharpen_lane_inputs {limit} {
     return $count
 }
 
+# The kit's SRAM views bound input slew (0.5952 ns at the slow corner), and the placer's buffers drive some SRAM
+# inputs from afar: in run top-tm2-2 a sg13g2_buf_1 drove the delay line's A_DIN[5] over 223 um of wire, 0.618 ns
+# at sign-off. Buffers that drive an SRAM input with more than limit ns of slew at the slow corner become
+# sg13g2_buf_4; a driver that is no buffer is named and left.
+proc sharpen_macro_inputs {limit} {
+    set drivers {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {$driver ne ""} {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+        }
+    }
+    set count 0
+    dict for {name pin} $drivers {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+            replace_cell $cell sg13g2_buf_4
+            incr count
+        } else {
+            puts "touch: $pin is driven by $name ($master), left as it is"
+        }
+    }
+    return $count
+}
+
 # nearest clock gate or port up a clock net's buffers: the gate's instance, or "port:" and the port's name, so that
 # leaves of clk and of ring_clk never count as one root
 proc clock_root {net} {
@@ -360,6 +388,7 @@ puts "touch: $removed rebuffer cells removed"
 
 puts "touch: [advance_late_registers 4.5 250] late clock pins moved to earlier leaves"
 puts "touch: [sharpen_lane_inputs 0.5] lane input drivers made sg13g2_buf_8"
+puts "touch: [sharpen_macro_inputs 0.45] SRAM input drivers made sg13g2_buf_4"
 
 # The rerouted clock nets of 6_reroute clock some u_select registers up to 1.4 ns earlier, and the hold cells that
 # the ECO put ahead of them then cost setup (-0.995 ns before repair, -0.049 ns after sizing alone). Hold cells on
