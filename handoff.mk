@@ -1,7 +1,7 @@
 HANDOFF_SOURCE ?= build
 HANDOFF_OUT ?= build/handoff
 LANE_RUN ?= lane-antenna-1
-TOP_RUN ?= top-upd-2
+TOP_RUN ?= top-tm2-3
 VIEWS_CHECK_WORK ?= build/checks/views
 
 VIEW_CORNERS := slow typ fast
