@@ -2,19 +2,19 @@ name,figure,value
 bogda_pss,bench_cycles,42027
 bogda_pss,bench_hyp_per_cycle,32
 bogda_pss,bench_max_latency_cycles,20
-bogda_pss,cell_area_um2,741846
+bogda_pss,cell_area_um2,741055
 bogda_pss,core_area_um2,6.89412e+06
 bogda_pss,die_area_um2,7.01266e+06
 bogda_pss,excepted_endpoints,9554
 bogda_pss,exceptions,22
-bogda_pss,hold_slack_ns,0.031323
+bogda_pss,hold_slack_ns,0.030345
 bogda_pss,max_delays_ns,7.142
 bogda_pss,period_ns,7.142
-bogda_pss,power_mw,161.73
-bogda_pss,setup_slack_ns,0.086224
+bogda_pss,power_mw,161.568
+bogda_pss,setup_slack_ns,0.091033
 bogda_pss,synth_cells,17756
 bogda_pss,timed_endpoints,54903
-bogda_pss,wire_length_um,4.26098e+06
+bogda_pss,wire_length_um,4.23876e+06
 pss_lane,bench_cycles,42027
 pss_lane,bench_hyp_per_cycle,32
 pss_lane,bench_max_latency_cycles,20
