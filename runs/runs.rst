@@ -62,6 +62,8 @@ top-antenna-1              6635c0c  antenna       +0.10     0.00      +0.03     
 top-upd-1                  7087ea9  antenna       +0.10     0.00      +0.03      0         0    n/a             n/a
 top-upd-2                  2e4e439  hold          +0.086    0.00      +0.031     0         0    31,698          741,846
 top-tm2-1 (failed)         573943e  antenna       n/a       n/a       n/a        0         0    31,519 (ECO)    n/a
+top-tm2-2                  489a86c  hold          +0.093    0.00      +0.034     0         0    n/a             740,940
+top-tm2-3                  8f83e10  hold          +0.091    0.00      +0.030     0         0    31,588          741,055
 =========================  =======  ============  ========  ========  =========  ========  ===  ==============  ==========
 
 Records: lane_sizing.rst, lane_place_1.rst, lane_route_1.rst, lane_eco_2.rst, top_cts_1.rst,
@@ -107,4 +109,8 @@ runs' databases bit for bit.
 top-upd-1 is the top built from synthesis on the RTL of commit 7087ea9 (runs/top_upd.rst); its slack is the flow's
 own (6_timing), and sign-off failed it (crossings, clocks, equiv and rtl). top-upd-2 keeps its stages up to the
 reroute and runs the touch-up of commit 7c629cf, 6_antenna and the new stage 6_hold (commit 2e4e439); its slack is
-sign-off's own, and it is the top's run of record.
+sign-off's own, and it was the top's run of record until top-tm2-3.
+top-tm2-1 to top-tm2-3 lay the top out from synthesis with a 5 um gap between its supply straps (runs/top_tm2.rst).
+top-tm2-1 stopped in 6_antenna; top-tm2-2 ran 6_antenna and the later stages again and failed sign-off's electrical
+check (slack sign-off's own); top-tm2-3 ran 6_touch and the later stages again, gives SIGNOFF PASS (slack
+sign-off's own), and is the top's run of record.

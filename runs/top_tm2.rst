@@ -1,5 +1,5 @@
-Supply strap gap of 5 um on TopMetal2: run top-tm2-1
-====================================================
+Supply strap gap of 5 um on TopMetal2: runs top-tm2-1 to top-tm2-3
+==================================================================
 
 Cause
 -----
@@ -129,3 +129,80 @@ SIGNOFF FAIL, 29 passed, electrical failed. drc passed in 3,736 s, its own deck 
 (checks/wide_space.drc) with no marker for any of its 11 rules, TM2.bR included. Its figures: setup +0.092748 ns,
 hold +0.033908 ns, 17,756 synthesized cells, 740,940 um2 of cells, 161.57 mW. The run was not kept in
 runs/signoff.csv, which holds the runs of record.
+
+top-tm2-3
+~~~~~~~~~
+
+top-tm2-3 keeps the stages of top-tm2-1 up to 6_reroute and runs 6_touch and the later ones again on the stage
+inputs of commit 8f83e10, which mends the two faults of top-tm2-2:
+
+* Stage 6_antenna finds the pin of a flagged gate inside a kit SRAM by tracing the layout
+  (flow/lib/antenna_pin.py): it extracts the connectivity from gate poly to TopMetal1 inside the SRAM's outline
+  and 2 um around it, takes the net of the flagged gate, and reads the SRAM's pin labels on that net. On the GDS of
+  top-tm2-2's 6_touch the gate at (2406.88, 988.57) um is on ``B_ADDR[7]``, whose pin lies at x = 2,405.45 um; the
+  SRAM's own Metal1 and Metal2 run from that pin 1.4 um east to the gate. The stage stops when the trace finds no
+  single connected input of the SRAM.
+* The top's touch-up makes a buffer that drives an SRAM input with more than 0.45 ns of slew at the slow corner a
+  ``sg13g2_buf_4``. On top-tm2-2's final database this took ``A_DIN[5]`` from 0.618 ns, behind a ``sg13g2_buf_1``
+  at the end of 223 um of wire, to 0.203 ns.
+
+The lane's 6_antenna ran again (562 s), since its inputs include the stage's scripts, and gave the same database,
+so that no later lane stage ran.
+
+================  ==============  =====================================================================
+Stage             Time (s)        Note
+================  ==============  =====================================================================
+6_touch           702             41 hold cells shortened, 70 lane input drivers and 8 SRAM input drivers
+                                  sized up, 471 nets routed again; the SRAM inputs left, each behind a
+                                  flop or a delay cell: ``A_BIST_DIN[0]``, ``B_BIST_ADDR[7]``,
+                                  ``B_BIST_EN``
+6_antenna         1,365           five diodes (below)
+6_hold            302             three scan links padded, each from 0.029 ns to 0.103 to 0.112 ns
+6_report          15
+6_timing          76              setup +0.09 ns, hold +0.03 ns (the flow's own timing)
+6_gds             6
+================  ==============  =====================================================================
+
+6_antenna's strict deck flagged five gates in the GDS of 6_touch and placed a diode for each:
+``u_select/hold12115/A`` on ``sum_data[34]`` (673.93), the gate inside the delay line's SRAM on the net of
+``B_ADDR[7]`` (225.62; diode at 2405.45, 932.55 um), ``u_ring/_0728_/CLK`` on a ``ring_clk`` leaf net (200.86),
+``u_select/hold13217/A`` on ``sum_data[265]`` (308.73) and ``u_select/hold12952/A`` on ``sum_data[301]`` (329.72).
+
+Sign-off of top-tm2-3 (``signoff run signoff/bogda_pss.toml --record`` at commit 6f03e06, whose stage inputs are
+those of 8f83e10): SIGNOFF PASS, 30 passed, figures in runs/signoff.csv. ::
+
+    PASS  electrical   28 of 28 items passed, 141 s
+    PASS  clocks       24 of 24 items passed, 300 s
+    PASS  ir           2 of 2 items passed, 405 s
+    PASS  lvs          11 of 11 items passed, 613 s
+    PASS  drc          4 of 4 items passed, 4545 s
+    figures: ... setup_slack_ns=0.091033 hold_slack_ns=0.030345 ...
+    SIGNOFF PASS bogda_pss: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+* electrical: worst SRAM input slew 0.4682 ns at ``u_window/u_delay_line/u_macro/A_BIST_ADDR[7]`` (limit 0.5952)
+  at the slow corner;
+* clocks: clock pin slew 142.42 ps at the typical corner (limit 150); ``clk`` port skew 0.285 ns at the slow
+  corner (limit 0.5), ``ring_clk`` 0.202 ns (limit 1.5);
+* ir: ``VDD`` 0.417%, ``VSS`` 0.429% (limit 0.6%), ``VSS`` fed at y = 526.54 um;
+* drc: the kit's deck and the own deck of space beside wide metal (``own/wide_space``, 11 rules) with no marker,
+  TM2.bR included;
+* setup +0.091033 ns, hold +0.030345 ns, 31,588 placed cells, 741,055 um2 of cells, 161.57 mW.
+
+Own checks on the sign-off netlists of top-tm2-3 and lane-antenna-1, each by its ``make`` target:
+
+=======================  ======  ==========================================================================
+Check                    Result  Figure
+=======================  ======  ==========================================================================
+check-floorplan-lane     PASS    15 checks
+check-floorplan-top      PASS    12 checks
+check-gating             PASS    93.5% of flops gated
+check-fourstate          PASS    control outputs known after reset
+check-flat-timing        PASS    func slow setup +0.045 ns, hold +0.030 ns fast; insertion delay 4.475 ns
+check-power              PASS    idle 5.2%, partial load 60.9% of full load
+check-scan-shift         PASS    16 chains, longest 1,519 flops
+check-bist-flat          PASS    all nine SRAMs pass, the stuck-at-0 BIST included
+check-antenna-top        PASS    no marker on the top's GDS
+check-views              PASS    Liberty within +1.6 and -11.2 ps of flat timing over 672 port checks
+=======================  ======  ==========================================================================
+
+The hand-off (``make handoff``) was made from top-tm2-3 and lane-antenna-1 at commit 6f03e06.
