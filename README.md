@@ -211,7 +211,8 @@ Closed:
   doc/release-1.0.rst (Reproduction).
 - Release 1.0: commit 5d4ab1f, tagged release-1.0 (doc/release-1.0.rst).
 - CI (`.ci/run`, which calls `make ci`) passed 10 of 10 in a fresh clone of
-  commit 573943e with an empty HOME, in 13 minutes at 4 threads.
+  commit 3c289c4 (the flow of top-tm2-3; documents only since) with an empty
+  HOME, in 14 minutes at 4 threads.
 
 Open:
 
