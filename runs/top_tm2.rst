@@ -206,3 +206,7 @@ check-views              PASS    Liberty within +1.6 and -11.2 ps of flat timing
 =======================  ======  ==========================================================================
 
 The hand-off (``make handoff``) was made from top-tm2-3 and lane-antenna-1 at commit 6f03e06.
+
+``signoff run signoff/bogda_pss.toml --release`` at commit e52a678 (documents changed since 6f03e06), in its own
+output folder: SIGNOFF PASS, 31 passed, with the same figures (setup +0.091033 ns, hold +0.030345 ns). In that
+mode sign-off's drc notes that the kit's extra rules were not run for a block of over 10,000 cells, and took 740 s.

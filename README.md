@@ -166,7 +166,10 @@ Closed:
 - Top sign-off of top-tm2-3 at commit 6f03e06 (`--record`): SIGNOFF PASS, 30
   checks passed, setup +0.091 ns, hold +0.030 ns, worst SRAM input slew
   0.468 ns against 0.595 ns, DRC 4,545 s. Its gate-level runs (24 of 24)
-  include the bist run with the stuck-at-0 BIST.
+  include the bist run with the stuck-at-0 BIST. With `--release` at commit
+  e52a678 (documents changed since 6f03e06): SIGNOFF PASS, 31 passed, the same
+  figures; in that mode sign-off's DRC leaves out the kit's extra rules at
+  this size (740 s).
 - Own checks on the final netlists of top-tm2-3 and lane-antenna-1, each run by
   its `make` target: floorplan and chains of both levels, clock gating,
   four-state, flat timing and insertion delay, idle and partial-load power,
@@ -216,11 +219,10 @@ Closed:
 
 Open:
 
-- No rebuild in a fresh clone has been made of top-tm2-3, no `--release`
-  sign-off of it has run, and `make signoff` as one command from an empty
-  build folder was last run for release 1.0. top-tm2-3's stages ran in one
-  build folder: up to the reroute at the stage inputs of commit 573943e, the
-  later ones again at those of commit 8f83e10.
+- No rebuild in a fresh clone has been made of top-tm2-3, and `make signoff`
+  as one command from an empty build folder was last run for release 1.0.
+  top-tm2-3's stages ran in one build folder: up to the reroute at the stage
+  inputs of commit 573943e, the later ones again at those of commit 8f83e10.
 - Surviving mutants of the last runs (doc/verification.rst): at the lane 6, 7,
   20, 97 and 105, and at the top 6 and 94, each with its equivalence
   argument, lane 92, which only the lane testbench catches, and top mutant 18
